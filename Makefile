@@ -6,7 +6,7 @@ THREADS ?= 4
 include flow/flow.mk
 include flow/backend.mk
 
-.PHONY: test bench lanes ring-chain scan-sim xcheck signoff signoff-rtl signoff-early
+.PHONY: test bench lanes ring-chain scan-sim scan-sim-final xcheck signoff signoff-rtl signoff-early
 
 # CI test: RTL sign-off checks, the flow through global placement, the early
 # sign-off run on the placed database and the floorplan targets
@@ -29,12 +29,16 @@ scan-sim: $(FLOW_BUILD)/3_1_chains.odb
 xcheck: $(FLOW_BUILD)/synth/aniso.v
 	scripts/xcheck_sim.sh
 
+# scan shift through every chain of the routed and filled database
+scan-sim-final: $(FLOW_BUILD)/6_final.odb
+	SCAN_SIM_ODB=$(FLOW_BUILD)/6_final.odb SCAN_SIM_WORK=build/scan_sim_final scripts/scan_shift_sim.sh
+
 # whole sign-off: the command on the final layout, then the project's own
 # scan shift and four-state simulations
-signoff: signoff-full scan-sim xcheck flow-reports
+signoff: signoff-full scan-sim-final xcheck flow-reports
 
 signoff-rtl:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/rtl
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/rtl
 
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff/early

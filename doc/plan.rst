@@ -124,8 +124,22 @@ arrival is nearest the median register arrival, so that the loop's read and
 write edges line up with the A1 and A2 registers. The targets are an
 insertion delay of about 370 ps at SS with 40 ps of skew between the 5th and
 95th percentile of the registers, the figures of the first tree (run cts-1),
-and macro clock pins within 30 ps of the register median, which is the
-ASAP7 limit for registers on port paths.
+and macro clock pins within 30 ps of the register median.
+
+Port budgets count from the mean register arrival, and sign-off allows a
+register on a port path 5% of the period (59 ps) from that mean at every
+corner. After the tree is built, every ``clk`` flop that a port reaches
+through logic, or that drives a port, is found by walking the netlist. Each
+one more than 35 ps from the mean at SS moves to the leaf net of the nearest
+flop that the tree clocks within 10 ps of it. The first tree left nine such
+flops 36 to 87 ps late, among them the pass-through's ``entry_valid`` on the
+west edge and the ``a0_valid_q`` flops of the four lanes.
+
+Hold is repaired at both corners with a margin of 10 ps, with the LVT delay
+cells (HB1xp67 to HB4xp67) allowed. Repair skips a driver whose other loads
+lack setup slack, as at a flop's QN that feeds its own logic and the next
+flop's scan input, so every endpoint that still misses hold after the first
+pass gets an HB4xp67 in front of it, and repair runs again.
 
 Each reset pin passes a two-flop synchronizer in its own domain, and every
 flop has a synchronous reset or none. The minimum lengths (32 ``clk`` cycles

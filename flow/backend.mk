@@ -58,5 +58,5 @@ final: $(FLOW_BUILD)/6_final.gds
 views: $(BACKEND_VIEWS)/aniso.lef $(BACKEND_VIEWS)/aniso_ss.lib $(BACKEND_VIEWS)/aniso_ff.lib
 eco: $(FLOW_BUILD)/7_eco_final.gds
 # full sign-off on the final database that signoff/aniso.toml names
-signoff-full: $(FLOW_BUILD)/6_final.gds
+signoff-full: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/synth/aniso.v
 	signoff run signoff/aniso.toml -j 8 --out build/signoff/full

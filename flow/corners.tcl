@@ -33,3 +33,42 @@ proc report_corners {stage} {
   report_tns -max
   report_tns -min
 }
+
+# Let hold repair use the LVT delay cells, which the platform's dont-use list
+# bars with its other weak cells. They give the most delay per cell.
+proc free_hold_cells {} {
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+}
+
+# Put a delay cell in front of each endpoint that still misses hold at
+# either corner. Hold repair leaves a driver alone when any of its loads is
+# short of setup slack, as at a flop's QN that feeds its own logic and the
+# next flop's scan input. The new cell drives the endpoint alone, so the
+# next repair pass can lengthen that branch. Endpoints with less than
+# min_setup of setup slack are left as they are.
+proc pad_hold_endpoints {stage hold_margin min_setup cell} {
+  set pins {}
+  foreach corner {ss ff} {
+    foreach end [find_timing_paths -path_delay min -scenes $corner \
+                   -group_path_count 1000000 -endpoint_path_count 1 -slack_max $hold_margin] {
+      set pin [$end pin]
+      if {[$pin is_top_level_port]} continue
+      dict set pins [get_full_name $pin] 1
+    }
+  }
+  set padded 0
+  set skipped 0
+  foreach name [dict keys $pins] {
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {$setup ne "INF" && $setup < $min_setup} {
+      incr skipped
+      continue
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pin \
+      -buffer_name ${stage}_hold_pad -net_name ${stage}_hold_pad_net
+    incr padded
+  }
+  puts "$stage: padded $padded hold endpoints with $cell, left $skipped short of setup"
+  return $padded
+}

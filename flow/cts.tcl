@@ -164,6 +164,107 @@ foreach macro [dict keys $macro_nets] {
   puts "cts: $macro clocked by [$buffer getName] from [$best getName] at [format %.1f $best_arrival] ps"
 }
 
+# Find the flops on port paths by walking the netlist: forward from each
+# data input through logic to a D pin, and back from each output to the
+# flop that drives it. Scan ports are left out because the functional mode
+# holds scan_en low.
+set port_flops {}
+set seen {}
+set nets {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [regexp {^(clk|ring_clk|scan_)} [$bterm getName]]} continue
+  lappend nets [$bterm getNet]
+}
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      if {[[$iterm getMTerm] getName] eq "D" && [string match SDFH* [$master getName]]} {
+        dict set port_flops [$inst getName] 1
+      }
+      continue
+    }
+    if {[dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+set seen {}
+set nets {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [string match scan_* [$bterm getName]]} continue
+  lappend nets [$bterm getNet]
+}
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      if {[string match SDFH* [$master getName]]} {
+        dict set port_flops [$inst getName] 1
+      }
+      continue
+    }
+    if {[dict exists $seen [$inst getName]]} continue
+    dict set seen [$inst getName] 1
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend nets [$input getNet]
+      }
+    }
+  }
+}
+
+# Balance the registers on port paths. The port budgets count from the mean
+# register arrival, and sign-off allows a port register 5% of the period
+# from it. Each core one more than 35 ps off moves to the leaf net of the
+# nearest flop that the tree clocks within 10 ps of the mean at SS.
+set mean [mean_clock_arrival clk ss]
+set on_time {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match SDFH* [$master getName]] || [string match u_ring* [$inst getName]]} continue
+  set iterm [$inst findITerm CLK]
+  if {abs([get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $mean) > 10} continue
+  lassign [$iterm getAvgXY] found x y
+  lappend on_time [list $x $y [$iterm getNet]]
+}
+set registers [dict keys $port_flops]
+set moved {}
+foreach name $registers {
+  if {[string match u_ring* $name]} continue
+  set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+  if {abs($arrival - $mean) < 35} continue
+  set iterm [[$block findInst $name] findITerm CLK]
+  lassign [$iterm getAvgXY] found x y
+  set best_distance inf
+  foreach entry $on_time {
+    lassign $entry other_x other_y net
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best
+  lappend moved $name $arrival
+}
+estimate_parasitics -placement
+puts "cts: [llength $registers] port registers, [expr {[llength $moved] / 2}] moved toward the mean of [format %.1f $mean] ps"
+foreach {name arrival} $moved {
+  puts "cts: $name from [format %.1f $arrival] to [format %.1f [get_property [get_pins $name/CLK] arrival_max_rise]] ps"
+}
+
 # Read the constraints again once the macros are on the tree, so that the
 # port budgets count from the propagated clock arrival.
 read_constraints
@@ -180,10 +281,18 @@ report_corners cts_tree
 detailed_placement
 estimate_parasitics -placement
 
-# Repair setup at SS and hold at FF. The hold margin covers the few
-# picoseconds that a block loses when timed flat in its top.
+save_stage $flow_build/4_cts_tree.odb
+
+# Repair setup at SS, then hold at both corners. The hold margin covers the
+# few picoseconds that a block loses when timed flat in its top.
 repair_timing -setup -setup_margin 0 -skip_last_gasp
-repair_timing -hold -hold_margin 15
+free_hold_cells
+repair_timing -hold -hold_margin 10
+report_corners cts_hold_repair
+
+# pad what repair left, then repair again
+pad_hold_endpoints cts 0 80 HB4xp67_ASAP7_75t_L
+repair_timing -hold -hold_margin 10
 detailed_placement
 optimize_mirroring
 

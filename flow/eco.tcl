@@ -34,7 +34,10 @@ if {$annotated < 2} {
 }
 repair_design
 repair_timing -setup -setup_margin 0 -skip_last_gasp
-repair_timing -hold -hold_margin 15
+free_hold_cells
+repair_timing -hold -hold_margin 10
+pad_hold_endpoints eco 0 80 HB4xp67_ASAP7_75t_L
+repair_timing -hold -hold_margin 10
 
 # Hold every unchanged cell while the new and resized ones are legalized.
 set held {}
@@ -74,8 +77,6 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental \
   -congestion_report_file $flow_build/reports/7_eco_congestion.rpt
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $flow_build/reports/7_eco_drc.rpt \
   -verbose 1
 set antennas [check_antennas -report_file $flow_build/reports/7_eco_antennas.rpt]

@@ -34,7 +34,10 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_timing -setup -setup_margin 0 -skip_last_gasp
-  repair_timing -hold -hold_margin 15
+  free_hold_cells
+  repair_timing -hold -hold_margin 10
+  pad_hold_endpoints grt 0 80 HB4xp67_ASAP7_75t_L
+  repair_timing -hold -hold_margin 10
   detailed_placement
   global_route -end_incremental \
     -congestion_report_file $flow_build/reports/5_1_congestion_timing.rpt
@@ -48,7 +51,7 @@ if {$step eq "global"} {
   report_corners grt
   write_guides $flow_build/5_1_grt.guide
   save_stage $flow_build/5_1_grt.odb
-  return
+  exit
 }
 
 load_corners $flow_build/5_1_grt.odb
@@ -56,8 +59,6 @@ read_guides $flow_build/5_1_grt.guide
 
 # route
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $flow_build/reports/5_route_drc.rpt \
   -save_guide_updates \
   -verbose 1

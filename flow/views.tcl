@@ -10,7 +10,7 @@ set ::clock_tree_built 1
 if {$view eq "abstract"} {
   load_stage $flow_build/6_final.odb
   write_abstract_lef -bloat_occupied_layers $views/aniso.lef
-  write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $views/aniso.v
+  write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $views/aniso.v
   write_sdc -no_timestamp $views/aniso.sdc
   puts "views: wrote aniso.lef, aniso.v and aniso.sdc"
   return

@@ -2,8 +2,8 @@
 # Scan shift simulation
 
 set -uo pipefail
-work=build/scan_sim
-odb=build/flow/3_1_chains.odb
+work=${SCAN_SIM_WORK:-build/scan_sim}
+odb=${SCAN_SIM_ODB:-build/flow/3_1_chains.odb}
 
 # netlist and chain description, by default those of the stitched database
 netlist=${1:-}
@@ -20,10 +20,10 @@ for tool in openroad yosys iverilog vvp awk; do
 done
 mkdir -p "$work"
 
-# write the netlist from the stitched database
+# write the netlist from the database
 if [ -z "$netlist" ]; then
   [ -f "$odb" ] || fail "$odb is missing"
-  netlist=$work/aniso_chains.v
+  netlist=$work/aniso_netlist.v
   echo "scan_shift: writing $netlist from $odb"
   printf 'read_db %s\nwrite_verilog %s\n' "$odb" "$netlist" > "$work/write_netlist.tcl"
   openroad -no_splash -threads 4 -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
