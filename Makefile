@@ -29,13 +29,13 @@ scan-sim: $(FLOW_BUILD)/3_1_chains.odb
 xcheck: $(FLOW_BUILD)/synth/aniso.v
 	scripts/xcheck_sim.sh
 
-# scan shift through every chain of the routed and filled database
-scan-sim-final: $(FLOW_BUILD)/6_final.odb
-	SCAN_SIM_ODB=$(FLOW_BUILD)/6_final.odb SCAN_SIM_WORK=build/scan_sim_final scripts/scan_shift_sim.sh
+# scan shift through every chain of the database after the ECO round
+scan-sim-final: $(FLOW_BUILD)/7_eco_final.odb
+	SCAN_SIM_ODB=$(FLOW_BUILD)/7_eco_final.odb SCAN_SIM_WORK=build/scan_sim_final scripts/scan_shift_sim.sh
 
 # whole sign-off: the command on the final layout, then the project's own
-# scan shift and four-state simulations
-signoff: signoff-full scan-sim-final xcheck flow-reports
+# scan shift and four-state simulations, and the hand-off views
+signoff: signoff-full scan-sim-final xcheck flow-check views doc/images/aniso_routed.png
 
 signoff-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/rtl
@@ -43,6 +43,8 @@ signoff-rtl:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff/early
 
-# README picture, made from the flow's placement image
+# README pictures, made from the flow's placement and routed images
 doc/images/aniso_placed.png: $(FLOW_BUILD)/place.png
+	convert $< -resize 800x -colors 64 $@
+doc/images/aniso_routed.png: $(FLOW_BUILD)/routed.png
 	convert $< -resize 800x -colors 64 $@

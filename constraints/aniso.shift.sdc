@@ -57,6 +57,11 @@ set_input_delay {*}$ring -min 0 [get_ports {ring_rst_n ring_in_* scan_in[16]}]
 set_output_delay {*}$ring -max 4000 [get_ports {ring_out_* scan_out[16]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_* scan_out[16]}]
 
+# The core reset pin is asynchronous to clk and is sampled by a two-stage
+# reset synchronizer, so it has no hold relation to the clock in shift
+# either.
+set_false_path -hold -from [get_ports rst_n]
+
 # The clocks stay asynchronous in shift, since no chain mixes them. Bound the
 # configuration crossing to one shift period.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -283,10 +283,18 @@ east edges. Signals route on M1 to M7.
 Power
 -----
 
-The rails are on M1 and M2. M5 straps (0.12 um at a 5.4 um pitch) cross every
-macro and join its M4 supply pins. M6 straps run outside the macro row only,
-since the pass-through runs on M6 over the macros. M7 straps (0.544 um at
-10.8 um) connect up to M8 and M9 straps (1.6 um at 21.6 um). The block's
+The rails are on M1 and M2, joined to M5 straps (0.12 um at a 5.4 um
+pitch) and M6 straps (0.288 um at 5.4 um) over the whole core. Each macro has
+M5 straps of its own at a 1.08 um pitch, with a VDD strap over its middle,
+which join its M4 supply pins. M7 straps (0.544 um at 10.8 um) connect up to
+M8 and M9 straps (1.6 um at 21.6 um).
+
+The first grid left M6 off the macro row to keep it for the pass-through.
+Its cells and macros were then fed only along M5 from the row's edges, and a
+macro, which draws its current at one point of its M4 pins, had one or two
+core straps across it. Run route-1 measured 11.5% drop on VDD and 12.0% on
+VSS at a bank macro, and up to 39 mV in the row's cells. The pass-through
+routes through the M6 tracks between the straps. The block's
 supply pins are the M9 straps, which the GPU's grid feeds. Static IR drop must
 stay within 3% of the supply on each rail, with 1.8 mW for each macro, and is
 signed off on the isotropic run with the pass-through busy, the heavier of the

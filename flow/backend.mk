@@ -34,17 +34,18 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/keys/final.key
 	$(FLOW_STAGE) final $(FLOW_OPENROAD) flow/finish.tcl
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.gds
 
-# Views, each corner in a session of its own.
-$(FLOW_BUILD)/keys/views.key: $(FLOW_BUILD)/6_final.odb FORCE
+# Views of the database after the ECO round, each corner in a session of
+# its own.
+$(FLOW_BUILD)/keys/views.key: $(FLOW_BUILD)/7_eco_final.odb FORCE
 	$(call flow_key,$< $(FLOW_COMMON) flow/views.tcl)
 $(BACKEND_VIEWS)/aniso.lef: $(FLOW_BUILD)/keys/views.key
 	$(FLOW_STAGE) views_abstract env VIEW=abstract $(FLOW_OPENROAD) flow/views.tcl
 $(BACKEND_VIEWS)/aniso_%.lib: $(FLOW_BUILD)/keys/views.key
 	$(FLOW_STAGE) views_$* env VIEW=$* $(FLOW_OPENROAD) flow/views.tcl
 
-# ECO round on the routed block, timed on sign-off's extraction
+# ECO round on the routed block, timed on its own extraction
 $(FLOW_BUILD)/keys/eco.key: $(FLOW_BUILD)/6_final.odb FORCE
-	$(call flow_key,$< $(FLOW_COMMON) flow/eco.tcl flow/corners.tcl flow/finish.tcl $(wildcard build/signoff/full/parasitics/*.spef),threads=$(BACKEND_ROUTE_THREADS))
+	$(call flow_key,$< $(FLOW_COMMON) flow/eco.tcl flow/corners.tcl flow/finish.tcl,threads=$(BACKEND_ROUTE_THREADS))
 $(FLOW_BUILD)/7_eco_final.gds: $(FLOW_BUILD)/keys/eco.key
 	$(FLOW_STAGE) eco $(BACKEND_OPENROAD_ROUTE) flow/eco.tcl
 	$(FLOW_STAGE) eco_final env FINISH_SOURCE=$(FLOW_BUILD)/7_eco.odb FINISH_STEM=$(FLOW_BUILD)/7_eco_final \
@@ -57,6 +58,15 @@ route: $(FLOW_BUILD)/5_route.odb
 final: $(FLOW_BUILD)/6_final.gds
 views: $(BACKEND_VIEWS)/aniso.lef $(BACKEND_VIEWS)/aniso_ss.lib $(BACKEND_VIEWS)/aniso_ff.lib
 eco: $(FLOW_BUILD)/7_eco_final.gds
-# full sign-off on the final database that signoff/aniso.toml names
-signoff-full: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/synth/aniso.v
-	signoff run signoff/aniso.toml -j 8 --out build/signoff/full
+$(FLOW_BUILD)/7_eco_final.odb: $(FLOW_BUILD)/7_eco_final.gds
+# Full sign-off on the database after the ECO round, which
+# signoff/aniso.toml names. Give
+# SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff-full: $(FLOW_BUILD)/7_eco_final.gds $(FLOW_BUILD)/synth/aniso.v
+	signoff run signoff/aniso.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/full
+
+# picture of the routed block
+$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/7_eco_final.odb flow/image.tcl
+	$(FLOW_STAGE) image_routed env QT_QPA_PLATFORM=offscreen IMAGE_SOURCE=$(FLOW_BUILD)/7_eco_final.odb \
+	  IMAGE_FILE=$(FLOW_BUILD)/routed.png $(FLOW_OPENROAD) flow/image.tcl

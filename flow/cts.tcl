@@ -227,16 +227,38 @@ while {[llength $nets]} {
 # Balance the registers on port paths. The port budgets count from the mean
 # register arrival, and sign-off allows a port register 5% of the period
 # from it. Each core one more than 35 ps off moves to the leaf net of the
-# nearest flop that the tree clocks within 10 ps of the mean at SS.
+# nearest flop that the tree clocks within 10 ps of the mean at SS, behind
+# the same clock gate or none.
+proc clock_source {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return "" }
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
 set mean [mean_clock_arrival clk ss]
 set on_time {}
+set sources {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![string match SDFH* [$master getName]] || [string match u_ring* [$inst getName]]} continue
   set iterm [$inst findITerm CLK]
   if {abs([get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $mean) > 10} continue
+  set net [$iterm getNet]
+  if {![dict exists $sources [$net getName]]} {
+    dict set sources [$net getName] [clock_source $net]
+  }
   lassign [$iterm getAvgXY] found x y
-  lappend on_time [list $x $y [$iterm getNet]]
+  lappend on_time [list $x $y $net [dict get $sources [$net getName]]]
 }
 set registers [dict keys $port_flops]
 set moved {}
@@ -245,15 +267,21 @@ foreach name $registers {
   set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
   if {abs($arrival - $mean) < 35} continue
   set iterm [[$block findInst $name] findITerm CLK]
+  set source [clock_source [$iterm getNet]]
   lassign [$iterm getAvgXY] found x y
   set best_distance inf
   foreach entry $on_time {
-    lassign $entry other_x other_y net
+    lassign $entry other_x other_y net other_source
+    if {$other_source ne $source} continue
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
       set best $net
     }
+  }
+  if {$best_distance == inf} {
+    puts "cts: port register $name has no on-time flop behind $source"
+    continue
   }
   $iterm disconnect
   $iterm connect $best
@@ -262,7 +290,8 @@ foreach name $registers {
 estimate_parasitics -placement
 puts "cts: [llength $registers] port registers, [expr {[llength $moved] / 2}] moved toward the mean of [format %.1f $mean] ps"
 foreach {name arrival} $moved {
-  puts "cts: $name from [format %.1f $arrival] to [format %.1f [get_property [get_pins $name/CLK] arrival_max_rise]] ps"
+  set pin [get_pins $name/CLK]
+  puts "cts: $name from [format %.1f $arrival] to [format %.1f [get_property $pin arrival_max_rise]] ps on [get_full_name [get_nets -of_objects $pin]]"
 }
 
 # Read the constraints again once the macros are on the tree, so that the

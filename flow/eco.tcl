@@ -7,18 +7,15 @@ set ::clock_tree_built 1
 load_corners $flow_build/6_final.odb
 set block [ord::get_db_block]
 
-# Time the round on sign-off's own extraction when it is there, so that
-# repair works on the same figures that sign-off reported.
-set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : "build/signoff/full/parasitics"}]
-set annotated 0
-foreach corner {ss ff} name {SS FF} {
-  set spef $spef_dir/$name.spef
-  if {[file exists $spef]} {
-    read_spef -corner $corner $spef
-    incr annotated
-  }
+# Time the round on an extraction of the routed wires, with the one set of
+# RC rules that the platform gives for both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_build/7_eco_before.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $flow_build/7_eco_before.spef
 }
-puts "eco: $annotated corners annotated from $spef_dir"
+report_corners eco_before
 
 # Record every cell before the edits.
 set before {}
@@ -26,13 +23,10 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# edits
+# Repair with wide slew and capacitance margins. The nets of new buffers
+# have no extracted parasitics, so repair sees them without wires.
 remove_fillers
-global_route -start_incremental
-if {$annotated < 2} {
-  estimate_parasitics -global_routing
-}
-repair_design
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 free_hold_cells
 repair_timing -hold -hold_margin 10
@@ -53,28 +47,31 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-
-# Take the wires off every net whose pins changed or moved.
-set touched {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr changed
   }
 }
-dict for {name net} $touched {
+puts "eco: $changed cells added, resized or moved"
+
+# Route every signal net again from a new global route. Rerouting only the
+# touched nets left breaks in nets that the edits had not touched, and the
+# router stopped. The global route may leave a few overflows for the
+# detailed router, which sign-off's routing check then judges.
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets to route again"
-
-# route the changes
-global_route -end_incremental \
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.1
+pin_access
+global_route -congestion_iterations 50 -allow_congestion \
   -congestion_report_file $flow_build/reports/7_eco_congestion.rpt
 detailed_route \
   -output_drc $flow_build/reports/7_eco_drc.rpt \

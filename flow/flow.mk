@@ -59,7 +59,8 @@ $(FLOW_BUILD)/synth/cell_counts.txt: $(foreach lanes,$(FLOW_LANE_COUNTS),$(FLOW_
 	scripts/cell_counts.sh $(foreach lanes,$(FLOW_LANE_COUNTS),$(FLOW_BUILD)/synth/lanes$(lanes)_stat.txt) > $@
 
 # OpenROAD stages, each reading the database of the one before
-FLOW_COMMON := flow/common.tcl $(wildcard constraints/*.sdc)
+# Only the functional constraints are read by the stages.
+FLOW_COMMON := flow/common.tcl constraints/aniso.func.sdc
 FLOW_PLANNED := $(FLOW_COMMON) flow/plan.tcl
 
 $(FLOW_BUILD)/keys/scan.key: $(FLOW_BUILD)/synth/lanes$(PROBE_LANES).v FORCE

@@ -1,10 +1,11 @@
-# Aniso placement picture
+# Aniso layout picture
 
 set flow_build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
-read_db $flow_build/3_place.odb
+set source_odb [expr {[info exists ::env(IMAGE_SOURCE)] ? $::env(IMAGE_SOURCE) : "$flow_build/3_place.odb"}]
+read_db $source_odb
 
-# Show cells, macros and pins without the supply straps.
-set picture [file normalize $flow_build/place.png]
+# Show cells, macros, pins and signal wires without the supply straps.
+set picture [file normalize [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "$flow_build/place.png"}]]
 file delete $picture
 save_image -resolution 0.1 \
   -display_option {Nets/Power false} \

@@ -11,9 +11,9 @@ if {$step eq "global"} {
 
   # Reserve part of the lower layers for pin access and the upper ones for
   # the pass-through bus on M6.
-  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M2 0.45
   set_global_routing_layer_adjustment M3 0.35
-  set_global_routing_layer_adjustment M4-M7 0.2
+  set_global_routing_layer_adjustment M4-M7 0.1
 
   # route
   pin_access
@@ -26,7 +26,7 @@ if {$step eq "global"} {
   # The incremental router must be started before the edits, so that it
   # reroutes only the nets they touch.
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   detailed_placement
   global_route -end_incremental \
     -congestion_report_file $flow_build/reports/5_1_congestion_design.rpt
@@ -35,9 +35,9 @@ if {$step eq "global"} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0 -skip_last_gasp
   free_hold_cells
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 15
   pad_hold_endpoints grt 0 80 HB4xp67_ASAP7_75t_L
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 15
   detailed_placement
   global_route -end_incremental \
     -congestion_report_file $flow_build/reports/5_1_congestion_timing.rpt

@@ -8,7 +8,7 @@ set ::clock_tree_built 1
 
 # abstract, netlist and constraints
 if {$view eq "abstract"} {
-  load_stage $flow_build/6_final.odb
+  load_stage $flow_build/7_eco_final.odb
   write_abstract_lef -bloat_occupied_layers $views/aniso.lef
   write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $views/aniso.v
   write_sdc -no_timestamp $views/aniso.sdc
@@ -29,7 +29,7 @@ foreach vt {LVT SLVT} {
 }
 read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${suffix}_nldm_220122.lib.gz
 read_liberty $lib_dir/fakeregfile_128x64.lib
-read_db $flow_build/6_final.odb
+read_db $flow_build/7_eco_final.odb
 
 # extract
 define_process_corner -ext_model_index 0 X
