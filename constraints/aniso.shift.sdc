@@ -58,8 +58,10 @@ set_output_delay {*}$ring -max 4000 [get_ports {ring_out_* scan_out[16]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_* scan_out[16]}]
 
 # The core reset pin is asynchronous to clk and is sampled by a two-stage
-# reset synchronizer, so it has no hold relation to the clock in shift
-# either.
+# reset synchronizer. Bound it to its synchronizer by one shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+
+# The reset pin has no hold relation to the clock that samples it.
 set_false_path -hold -from [get_ports rst_n]
 
 # The clocks stay asynchronous in shift, since no chain mixes them. Bound the

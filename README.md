@@ -10,42 +10,59 @@ from west to east and is a node of the register ring. The block is closed
 flat on ASAP7 at 850 MHz (SS, 0.63 V, 100 C, hold at FF), with nine
 `fakeregfile_128x64` macros.
 
-![Placed layout](doc/images/aniso_placed.png)
+![Routed layout](doc/images/aniso_routed.png)
 
-The picture shows the placed block (run place-1): the eight bank macros in
-the macro row with their lane channels, the tag macro in the north band, and
-the pass-through register regions at the west and east edges.
+The picture shows the routed block after the ECO round (run @@RUN@@): the
+eight bank macros in the macro row at the south with their lane channels, the
+tag macro in the north band, the request and result pins on the north edge,
+the probe and return pins on the south edge, and the pass-through and ring
+pins on the west and east edges. The placed block of run place-1 is in
+`doc/images/aniso_placed.png`.
+
+## Outline
+
+The RTL is frozen, and the outline with it. Both come from the 52% starting
+utilization of the first placement (run place-1) and have not changed since.
+
+| | Width (um) | Height (um) | Area (um2) |
+|---|---|---|---|
+| Die | 206.388 | 137.700 | 28,420 |
+| Core | 202.068 | 133.380 | 26,952 |
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Targets and results
 
-The block is not signed off. The figures below come from the runs named in
-the last column, which `runs/runs.rst` lists with their commits.
+@@STATUS@@ The figures below come from the runs named in the last column,
+which `runs/runs.rst` lists with their commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Collision stream, probes per cycle | 4.00 | 4.00 | bench-1 |
-| Isotropic stream, quads per cycle | 1.00 | 1.00 | bench-1 |
+| Collision stream, probes per cycle | 4.00 | 4.00 | bench-1, @@RUN@@ |
+| Isotropic stream, quads per cycle | 1.00 | 1.00 | bench-1, @@RUN@@ |
 | Collision and isotropic rates at `PROBE_LANES` 2 and 3 | 2.00 and 0.50, 2.91 and 0.50 | 2.00 and 0.50, 2.91 and 0.50 | lanes-1 |
 | Pass-through latency | exactly 2 cycles | 2 cycles on every word | bench-1 |
-| Bench runs bit-exact against the model | all 12 | 12 of 12 pass | bench-1 |
+| Bench runs bit-exact against the model, RTL and both netlists | all | @@GATESIM@@ | @@RUN@@ |
 | Line and branch coverage | 90% each | 99.0% lines, 98.6% branches | bench-1 |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench-1 |
-| Placed setup WNS at SS, 1.176 ns | no worse than -0.059 ns | -0.5 ps | place-1 |
-| Placed hold WNS at SS | met | +10.4 ps | place-1 |
-| Hold at FF | met | -66.2 ps after global route | cts-1 |
+| Setup slack at SS, 1.176 ns, both modes | not negative | @@SETUP@@ | @@RUN@@ |
+| Hold slack at SS, TT and FF, both modes | not negative | @@HOLD@@ | @@RUN@@ |
+| Slew, capacitance and clock checks | sign-off's limits | @@ELEC@@ | @@RUN@@ |
+| Static IR drop per rail | 3% | @@IR@@ | @@RUN@@ |
+| DRC, LVS and routing | clean | @@DRC@@ | @@RUN@@ |
+| Routing layers | signals on M1 to M7 | M2 to M7, supplies up to M9 | @@RUN@@ |
 | SLVT share of placed cells | at most 25% | 0.97% | place-1 |
 | Starting utilization | 52% | 51.97% | place-1 |
 | Die outline | 1.5:1, long axis east-west | 206.39 x 137.70 um (1.499:1) | place-1 |
-| Placed cells | about 50,000 planned, ceiling 100,000 | 93,621 | place-1 |
-| Static IR drop per rail | 3% | not run yet | |
-| Global route overflow on M1 to M7 | 0 | 0 | cts-1 |
-| Detailed routing, DRC, LVS, sign-off | SIGNOFF PASS | not run yet | |
+| Synthesized cells | at most 1.5 times the 100,000 ceiling | 85,568 | @@RUN@@ |
+| Scan shift through all 17 chains | no wrong bit | @@SCAN@@ | @@RUN@@ |
+| Power on the isotropic workload | reported | @@POWER@@ | @@RUN@@ |
 
 Synthesis gave 81,543 cells at `PROBE_LANES` = 2, 86,359 at 3 and 85,577 at 4
-(commit b0ef6fd, `make synth-lanes`). The planned size of about 50,000 cells was corrected to about 94,000 after the
-first synthesis (see the plan's Size section). The clock tree, routing, GDS
-and the full sign-off run are not done yet, so the timing figures above are
-placed figures with ideal clocks.
+(commit b0ef6fd, `make synth-lanes`). The planned size of about 50,000 cells
+was corrected to about 94,000 after the first synthesis (see the plan's Size
+section).
 
 ## Using the repository
 
@@ -53,10 +70,11 @@ The test command, which CI runs, is:
 
     make test
 
-It runs `signoff run signoff/aniso.toml --only lock,design,bench,mutants`, the
-flow from synthesis through placement, `signoff run --early` on the placed
-database, and the floorplan and scan-target check (`scripts/flow_check.tcl`).
-It took 13 minutes from a clean checkout (run place-1). Other targets:
+It runs `signoff run signoff/aniso.toml --only
+lock,design,bench,coverage,mutants`, the flow from synthesis through
+placement, `signoff run --early` on the placed database, and the floorplan and
+scan-target check (`scripts/flow_check.tcl`). It takes about 15 minutes from a
+clean checkout. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -66,21 +84,27 @@ It took 13 minutes from a clean checkout (run place-1). Other targets:
 | `make synth`, `scan`, `floorplan`, `macros`, `pins`, `pdn`, `place` | One flow stage and those before it, each from its saved database |
 | `make flow` | The flow through placement with its reports and the cell counts at 2, 3 and 4 lanes |
 | `make chains`, `make scan-sim` | Stitches the scan chains, then shifts a pattern through every chain |
+| `make cts`, `grt`, `route`, `final` | Clock tree, global and detailed routing, fill and GDS (`flow/backend.mk`) |
+| `make eco` | The ECO round on the routed block, timed on its own extraction, with fill and GDS |
+| `make views` | GDS, LEF, Liberty at SS and at FF (each in a session of its own), netlist, SPEF and SDC in `build/flow/views/` |
+| `make scan-sim-final` | The shift simulation on the database after the ECO round |
 | `make xcheck` | Four-state simulation (Icarus) showing no unknown control output after both resets |
-| `make cts`, `grt`, `route`, `final`, `views`, `eco` | Clock tree, routing, GDS and hand-off views (`flow/backend.mk`) |
-| `make signoff` | The full sign-off run on the final layout plus the scan shift and four-state simulations |
+| `make signoff` | Everything from a clean checkout to the ECO database, the full sign-off run, the shift and four-state simulations, the floorplan check, the views and the routed picture |
 | `make flow-reports` | Timing, utilization by band and unit, and the SLVT share after placement |
 
-A stage runs again only when the content of its inputs changes. Outputs go to
-`build/`, which you can make a link to a folder of your choice.
+`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A stage runs
+again only when the content of its inputs changes. Outputs go to `build/`,
+which you can make a link to a folder of your choice. The whole flow takes
+about three hours on 15 cores, half of it in the clock tree, global routing
+and the two detailed routes.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys with its
-built-in `read_slang`, Verilator and KLayout. ImageMagick's `convert` makes the
-README picture. Only `SIGNOFF PASS` from `signoff run signoff/aniso.toml`
-counts as signed off.
+built-in `read_slang`, Verilator, Icarus Verilog and KLayout. ImageMagick's
+`convert` makes the README pictures. Only `SIGNOFF PASS` from `signoff run
+signoff/aniso.toml` counts as signed off.
 
 ## Layout of the repository
 
@@ -89,34 +113,14 @@ counts as signed off.
 | `rtl/` | SystemVerilog RTL, one module per file, with wrappers for the macros, clock gates and synchronizers |
 | `model/` | The bit-exact reference model |
 | `tb/` | The self-checking testbench, its run scripts and the macro and clock-gate simulation models |
-| `tests/` | The ring chain test |
+| `tests/` | The ring chain test and the scan and four-state benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Synthesis settings and the OpenROAD stages |
-| `scripts/` | Flow reports and checks (band utilization, SLVT share, floorplan check) |
-| `signoff/` | The sign-off configuration and the specification's locked limits |
+| `scripts/` | Flow reports and checks (band utilization, SLVT share, floorplan check, scan and four-state simulations) |
+| `signoff/` | The sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | Plan, interface specification and design review |
-| `runs/` | The runs table and a record of each run that decided something |
+| `runs/` | The runs table, `signoff.csv` and a record of each run that decided something |
 
 ## Open items
 
-- The clock tree has run twice. In cts-1 the macros' clock arrived 40 to
-  120 ps late and hold missed by about 65 ps at their write-data pins; in
-  cts-2 the macros sit at the register median, setup is at -0.4 ps and the
-  worst hold misses (-100 ps) are scan hops, which the chains stage does not
-  yet repair. Global routing reached zero overflow in cts-1. Detailed routing, fill, GDS, the hand-off
-  views, the ECO round and the full sign-off (`make signoff`) have not run,
-  so parasitics, IR drop, DRC and LVS are not measured and there is no
-  `signoff/pending` list yet. `flow/finish.tcl`, `flow/views.tcl` and
-  `flow/eco.tcl` are written but have never run.
-- The RTL is not frozen, and the outline (die 206.39 x 137.70 um, core
-  202.07 x 133.38 um) is not yet locked.
-- Four mutants survive the mutant check. Three cannot be reached by any input
-  that the interface allows, and one changes only how often the ring side
-  resends an unchanged configuration (see `runs/bench-1.rst`).
-- Timing repair at placement does not repeat to the picosecond between two
-  runs of the same commit at the same thread count (-0.5 ps and +0.4 ps).
-- The four-state check runs on the synthesized netlist, not on the RTL,
-  because Icarus 13 can't read the RTL's packed-array parameters. The shift
-  simulation has run on the stitched placement, not yet on a routed netlist.
-- A duplicate return that arrives while its lane is still waiting can't be
-  detected. Exactly-once delivery is a rule on the texel unit.
+@@OPEN@@
