@@ -13,7 +13,7 @@ if {$view eq "abstract"} {
   write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} $views/aniso.v
   write_sdc -no_timestamp $views/aniso.sdc
   puts "views: wrote aniso.lef, aniso.v and aniso.sdc"
-  return
+  exit
 }
 
 # Load one corner only. With two loaded, the fast model takes the slow

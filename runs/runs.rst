@@ -77,6 +77,26 @@ are at SS (0.63 V, 100 C) with the ``func`` constraints at 1.176 ns.
      - not routed
      - 1,718 hold buffers added
      - ``cts-2.rst``
+   * - route-1
+     - 0abd660 (without the port-register balancing)
+     - detailed route, fill, GDS, whole sign-off
+     - +2.3 (sign-off)
+     - 0.0
+     - -49.8 (shift, ``rst_n``), -3.5 (FF, func)
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 77 + 52 hold buffers, 13,000 um2 of cells
+     - ``route-1.rst``
+   * - route-2
+     - f76e77a
+     - ECO round and whole sign-off
+     - -9.95 (sign-off)
+     - -22.5
+     - +6.8 FF, +15.2 SS
+     - 0
+     - 0 router violations, DRC and LVS pass
+     - 13,319 um2 of cells, 102,398 placed
+     - ``route-2.rst``
 
 lanes-1 is ``make lanes`` (``tb/run_lanes.sh``), which builds the bench
 against copies of the top with ``PROBE_LANES`` set to 2 and 3. Both runs

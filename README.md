@@ -12,7 +12,7 @@ flat on ASAP7 at 850 MHz (SS, 0.63 V, 100 C, hold at FF), with nine
 
 ![Routed layout](doc/images/aniso_routed.png)
 
-The picture shows the routed block after the ECO round (run @@RUN@@): the
+The picture shows the routed block after the ECO round (run route-2): the
 eight bank macros in the macro row at the south with their lane channels, the
 tag macro in the north band, the request and result pins on the north edge,
 the probe and return pins on the south edge, and the pass-through and ring
@@ -34,30 +34,30 @@ failing test.
 
 ## Targets and results
 
-@@STATUS@@ The figures below come from the runs named in the last column,
+The block is not signed off: the full sign-off run (route-2) ended SIGNOFF FAIL with 26 checks passed and two failed, a 10 ps setup miss and a clock-slew miss, both listed in `signoff/pending`. The figures below come from the runs named in the last column,
 which `runs/runs.rst` lists with their commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Collision stream, probes per cycle | 4.00 | 4.00 | bench-1, @@RUN@@ |
-| Isotropic stream, quads per cycle | 1.00 | 1.00 | bench-1, @@RUN@@ |
+| Collision stream, probes per cycle | 4.00 | 4.00 | bench-1, route-2 |
+| Isotropic stream, quads per cycle | 1.00 | 1.00 | bench-1, route-2 |
 | Collision and isotropic rates at `PROBE_LANES` 2 and 3 | 2.00 and 0.50, 2.91 and 0.50 | 2.00 and 0.50, 2.91 and 0.50 | lanes-1 |
 | Pass-through latency | exactly 2 cycles | 2 cycles on every word | bench-1 |
-| Bench runs bit-exact against the model, RTL and both netlists | all | @@GATESIM@@ | @@RUN@@ |
+| Bench runs bit-exact against the model, RTL and both netlists | all | all 16 runs on the RTL, 24 netlist runs pass | route-2 |
 | Line and branch coverage | 90% each | 99.0% lines, 98.6% branches | bench-1 |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench-1 |
-| Setup slack at SS, 1.176 ns, both modes | not negative | @@SETUP@@ | @@RUN@@ |
-| Hold slack at SS, TT and FF, both modes | not negative | @@HOLD@@ | @@RUN@@ |
-| Slew, capacitance and clock checks | sign-off's limits | @@ELEC@@ | @@RUN@@ |
-| Static IR drop per rail | 3% | @@IR@@ | @@RUN@@ |
-| DRC, LVS and routing | clean | @@DRC@@ | @@RUN@@ |
-| Routing layers | signals on M1 to M7 | M2 to M7, supplies up to M9 | @@RUN@@ |
+| Setup slack at SS, 1.176 ns, both modes | not negative | -9.95 ps (func, SS, 4 endpoints), +5.38 ns in shift | route-2 |
+| Hold slack at SS, TT and FF, both modes | not negative | +6.8 ps (FF), +15.2 ps (SS) | route-2 |
+| Slew, capacitance and clock checks | sign-off's limits | slew, capacitance and port skew (48 ps) pass; clock-pin slew 111.75 ps at TT on 15 pins, limit 60 | route-2 |
+| Static IR drop per rail | 3% | 1.86% (13.1 mV) | route-2 |
+| DRC, LVS and routing | clean | 0 router violations, DRC and LVS pass | route-2 |
+| Routing layers | signals on M1 to M7 | M2 to M7, supplies up to M9 | route-2 |
 | SLVT share of placed cells | at most 25% | 0.97% | place-1 |
 | Starting utilization | 52% | 51.97% | place-1 |
 | Die outline | 1.5:1, long axis east-west | 206.39 x 137.70 um (1.499:1) | place-1 |
-| Synthesized cells | at most 1.5 times the 100,000 ceiling | 85,568 | @@RUN@@ |
-| Scan shift through all 17 chains | no wrong bit | @@SCAN@@ | @@RUN@@ |
-| Power on the isotropic workload | reported | @@POWER@@ | @@RUN@@ |
+| Synthesized cells | at most 1.5 times the planned 100,000 | 85,568 | route-2 |
+| Scan shift through all 17 chains | no wrong bit | 17 of 17 chains pass | route-2 |
+| Power on the isotropic workload | reported | 95.2 mW at TT, 58.8 mW of it in the macros | route-2 |
 
 Synthesis gave 81,543 cells at `PROBE_LANES` = 2, 86,359 at 3 and 85,577 at 4
 (commit b0ef6fd, `make synth-lanes`). The planned size of about 50,000 cells
@@ -123,4 +123,31 @@ signoff/aniso.toml` counts as signed off.
 
 ## Open items
 
-@@OPEN@@
+- Setup misses by 9.95 ps at SS on four endpoints of the lane 1 accumulate
+  loop into a bank macro's write data. Hold repair put three delay cells on
+  that path against the macro's write-data hold (`runs/route-2.rst`).
+- Clock-pin slew is 111.75 ps at TT on 15 flops (limit 60). The tree stage's
+  port-register balancing moved eight port registers onto one level-5 clock
+  net, which brought their arrivals within the port-skew limit but made the
+  net long.
+- The block has 102,398 placed cells after the tree, repair and the ECO
+  round (route-2), above the 100,000 of the limits, which the size check
+  applies to the synthesized netlist (85,568 cells).
+- The ECO round routes the whole block again, because rerouting only the
+  touched nets left breaks in untouched nets and the router stopped.
+- The port-register search in `flow/cts.tcl` walks the netlist forward from
+  the inputs and back from the outputs in two loops of the same shape.
+- Four mutants survive the mutant check. Three cannot be reached by any input
+  that the interface allows, and one changes only how often the ring side
+  resends an unchanged configuration (see `runs/bench-1.rst`).
+- Timing repair at placement does not repeat to the picosecond between two
+  runs of the same commit at the same thread count (-0.5 ps and +0.4 ps).
+- The four-state check runs on the synthesized netlist, not on the RTL,
+  because Icarus 13 can't read the RTL's packed-array parameters.
+- The DRC deck runs on 59 of the die's 294 windows, and its markers in the
+  19 rules that stock blocks break too are not judged. The register files
+  have no layout, so DRC and LVS take them as their LEF pins, and timing,
+  power and IR figures that involve them rest on their typical-only view
+  and are estimates.
+- A duplicate return that arrives while its lane is still waiting can't be
+  detected. Exactly-once delivery is a rule on the texel unit.
