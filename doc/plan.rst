@@ -130,16 +130,35 @@ Port budgets count from the mean register arrival, and sign-off allows a
 register on a port path 5% of the period (59 ps) from that mean at every
 corner. After the tree is built, every ``clk`` flop that a port reaches
 through logic, or that drives a port, is found by walking the netlist. Each
-one more than 35 ps from the mean at SS moves to the leaf net of the nearest
-flop that the tree clocks within 10 ps of it. The first tree left nine such
-flops 36 to 87 ps late, among them the pass-through's ``entry_valid`` on the
-west edge and the ``a0_valid_q`` flops of the four lanes.
+one more than 35 ps from the mean at SS gets an LVT BUFx4 of its own beside
+it, hung on the flop's own clock net or on one of the three nets above it in
+the same branch, behind the same clock gate, whichever brings the flop
+nearest the mean. The first tree left nine such flops 36 to 87 ps late,
+among them the pass-through's ``entry_valid`` on the west edge and the
+``a0_valid_q`` flops of the four lanes. In route-2 those flops were moved
+onto the leaf net of the nearest on-time flop instead; eight of them landed
+on one level-5 net, whose long wires then gave 112 ps of clock slew at TT
+(limit 60). A buffer beside each flop keeps the new wire on the branch that
+already runs there, and the flop's own clock pin sees a short net.
 
-Hold is repaired at both corners with a margin of 10 ps, with the LVT delay
-cells (HB1xp67 to HB4xp67) allowed. Repair skips a driver whose other loads
-lack setup slack, as at a flop's QN that feeds its own logic and the next
-flop's scan input, so every endpoint that still misses hold after the first
-pass gets an HB4xp67 in front of it, and repair runs again.
+Hold is repaired at both corners with a margin of 10 ps (15 ps at global
+route), with the LVT delay cells (HB1xp67 to HB4xp67) allowed. Repair skips
+a driver whose other loads lack setup slack, as at a flop's QN that feeds its
+own logic and the next flop's scan input, so every endpoint that still misses
+hold after the first pass gets an HB4xp67 in front of it, and repair runs
+again. Hold repair keeps 20 ps of setup slack on every path that it
+lengthens (15 ps in the ECO round), so that its delay cells go on the short
+branches of a cone rather than in front of a shared endpoint. In route-2,
+with no such margin, three delay cells sat on a write-data path of a bank
+macro, and routing took that path to -10 ps. Setup is repaired to +10 ps
+after the tree, +15 ps at global route and +20 ps in the ECO round, which
+routes the whole block again: in route-2 that reroute took the worst slack
+from +1.5 ps to -10.1 ps.
+
+In route-2, 10,138 of the placed cells were delay cells from hold repair,
+nearly all inserted after the tree, and 5,820 of those drive only scan
+inputs, where a chain hop from one flop's QN to the next flop's SI has no
+logic.
 
 Each reset pin passes a two-flop synchronizer in its own domain, and every
 flop has a synchronous reset or none. The minimum lengths (32 ``clk`` cycles

@@ -73,12 +73,89 @@ proc leaf_nets {net} {
   return $leaves
 }
 
+# Candidate nets for a hung clock buffer: the net that a leaf driver takes
+# its input from and up to three nets above it, through tree buffers only,
+# so that every candidate lies behind the same clock gate as the leaf.
+proc candidate_nets {leaf_driver} {
+  set candidates {}
+  set driver $leaf_driver
+  while {[llength $candidates] < 4 && $driver ne "NULL"} {
+    set net [[$driver findITerm A] getNet]
+    lappend candidates $net
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        set driver [$iterm getInst]
+      }
+    }
+  }
+  return $candidates
+}
+
+# Put a new clock buffer beside a sink and move the given clock pins onto
+# its output net. Its input is left free for hang_buffers.
+proc new_clock_buffer {master prefix pins x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master ${prefix}_[llength [$block getInsts]]]
+  set output [odb::dbNet_create $block [$buffer getName]_net]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  foreach iterm $pins {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {round($x) - [$master getWidth]}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Hang each new buffer on the candidate net that brings its sink's clock
+# closest to the target. Each entry is {buffer sink_pin target candidates}.
+# All buffers in the list try their first candidates together, then their
+# second ones, and so on, with one parasitic estimate for each round, so a
+# list should hold only buffers that barely load each other's candidates.
+proc hang_buffers {hangs} {
+  set best {}
+  for {set round 0} {1} {incr round} {
+    set trying {}
+    foreach hang $hangs {
+      lassign $hang buffer pin target candidates
+      if {$round < [llength $candidates]} {
+        [$buffer findITerm A] connect [lindex $candidates $round]
+        lappend trying $hang
+      }
+    }
+    if {![llength $trying]} break
+    estimate_parasitics -placement
+    foreach hang $trying {
+      lassign $hang buffer pin target candidates
+      set arrival [get_property [get_pins $pin] arrival_max_rise]
+      set error [expr {abs($arrival - $target)}]
+      set name [$buffer getName]
+      if {![dict exists $best $name] || $error < [lindex [dict get $best $name] 1]} {
+        dict set best $name [list [lindex $candidates $round] $error $arrival]
+      }
+      [$buffer findITerm A] disconnect
+    }
+  }
+  foreach hang $hangs {
+    lassign $hang buffer pin target
+    lassign [dict get $best [$buffer getName]] net error arrival
+    [$buffer findITerm A] connect $net
+    puts "cts: $pin clocked by [$buffer getName] from [$net getName] at [format %.1f $arrival] ps (target [format %.1f $target])"
+  }
+}
+
 # Give each register file a clock buffer of its own beside its pins. Its
 # input goes to the nearest register leaf's driving net or to one up to
 # three levels above it, whichever brings the macro's clock closest to the
 # median arrival at the flops. The nearest free leaves lie far from the
 # macro row, so taking the leaf's own level clocked the macros about 80 ps
-# late at SS, and hanging the pins on a leaf overloaded it.
+# late at SS, and hanging the pins on a leaf overloaded it. The macros are
+# hung one at a time: their candidates are shared high-level nets, and
+# trying them all together on the register tree's root delayed every flop.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
@@ -97,9 +174,11 @@ foreach {iterm name} $macro_clocks {
   dict lappend macro_nets [[$iterm getInst] getName] $iterm $name
 }
 foreach macro [dict keys $macro_nets] {
-  set pins [dict get $macro_nets $macro]
-  lassign $pins first name
-  lassign [$first getAvgXY] found x y
+  set pins {}
+  foreach {iterm name} [dict get $macro_nets $macro] {
+    lappend pins $iterm
+  }
+  lassign [[lindex $pins 0] getAvgXY] found x y
   set leaf_driver NULL
   set best_distance inf
   foreach leaf [leaf_nets [$block findNet $name]] {
@@ -114,55 +193,17 @@ foreach macro [dict keys $macro_nets] {
       }
     }
   }
-
-  # candidate nets, from the leaf's driving net upwards
-  set candidates [list [$block findNet $name]]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   if {$leaf_driver ne "NULL"} {
     set master [$leaf_driver getMaster]
-    set candidates {}
-    set driver $leaf_driver
-    while {[llength $candidates] < 4 && $driver ne "NULL"} {
-      set net [[$driver findITerm A] getNet]
-      lappend candidates $net
-      set driver NULL
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-          set driver [$iterm getInst]
-        }
-      }
-    }
+    set candidates [candidate_nets $leaf_driver]
+  } else {
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set candidates [list [$block findNet $name]]
   }
-
-  set buffer [odb::dbInst_create $block $master clkbuf_macro_[llength [$block getInsts]]]
-  set output [odb::dbNet_create $block [$buffer getName]_net]
-  $output setSigType CLOCK
-  [$buffer findITerm Y] connect $output
-  foreach {iterm name} $pins {
-    $iterm connect $output
-  }
-  $buffer setLocation [expr {round($x) - [$master getWidth]}] [expr {round($y)}]
-  $buffer setPlacementStatus PLACED
-
-  # try each candidate and keep the closest
-  set clock_pin [get_pins $macro/rclk]
-  set best NULL
-  set best_error inf
-  foreach net $candidates {
-    [$buffer findITerm A] connect $net
-    estimate_parasitics -placement
-    set arrival [get_property $clock_pin arrival_max_rise]
-    set error [expr {abs($arrival - $target)}]
-    if {$error < $best_error} {
-      set best $net
-      set best_error $error
-      set best_arrival $arrival
-    }
-    [$buffer findITerm A] disconnect
-  }
-  [$buffer findITerm A] connect $best
-  puts "cts: $macro clocked by [$buffer getName] from [$best getName] at [format %.1f $best_arrival] ps"
+  set buffer [new_clock_buffer $master clkbuf_macro $pins $x $y]
+  hang_buffers [list [list $buffer $macro/rclk $target $candidates]]
 }
+estimate_parasitics -placement
 
 # Find the flops on port paths by walking the netlist: forward from each
 # data input through logic to a D pin, and back from each output to the
@@ -226,72 +267,43 @@ while {[llength $nets]} {
 
 # Balance the registers on port paths. The port budgets count from the mean
 # register arrival, and sign-off allows a port register 5% of the period
-# from it. Each core one more than 35 ps off moves to the leaf net of the
-# nearest flop that the tree clocks within 10 ps of the mean at SS, behind
-# the same clock gate or none.
-proc clock_source {net} {
-  while {1} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "NULL"} { return "" }
-    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-      return [$driver getName]
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
+# from it. Each core one more than 35 ps off gets a clock buffer of its own
+# beside it, hung on its own clock net or on one of the three nets above it
+# in its branch of the tree, whichever comes closest to the mean. The branch
+# stays behind the same clock gate and lies around the flop, so the new
+# wires are short. Moving the flops onto the leaf of an on-time flop
+# elsewhere loaded that leaf with long wires and broke the clock slew limit
+# at its pins in route-2.
 set mean [mean_clock_arrival clk ss]
-set on_time {}
-set sources {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![string match SDFH* [$master getName]] || [string match u_ring* [$inst getName]]} continue
-  set iterm [$inst findITerm CLK]
-  if {abs([get_property [get_pins [$inst getName]/CLK] arrival_max_rise] - $mean) > 10} continue
-  set net [$iterm getNet]
-  if {![dict exists $sources [$net getName]]} {
-    dict set sources [$net getName] [clock_source $net]
-  }
-  lassign [$iterm getAvgXY] found x y
-  lappend on_time [list $x $y $net [dict get $sources [$net getName]]]
-}
 set registers [dict keys $port_flops]
 set moved {}
+set hangs {}
+set port_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 foreach name $registers {
   if {[string match u_ring* $name]} continue
   set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
   if {abs($arrival - $mean) < 35} continue
   set iterm [[$block findInst $name] findITerm CLK]
-  set source [clock_source [$iterm getNet]]
-  lassign [$iterm getAvgXY] found x y
-  set best_distance inf
-  foreach entry $on_time {
-    lassign $entry other_x other_y net other_source
-    if {$other_source ne $source} continue
-    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $net
+  set net [$iterm getNet]
+  set candidates [list $net]
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      lappend candidates {*}[lrange [candidate_nets [$driver getInst]] 0 2]
     }
   }
-  if {$best_distance == inf} {
-    puts "cts: port register $name has no on-time flop behind $source"
-    continue
-  }
-  $iterm disconnect
-  $iterm connect $best
+  lassign [$iterm getAvgXY] found x y
+  set buffer [new_clock_buffer $port_master clkbuf_port [list $iterm] $x $y]
+  lappend hangs [list $buffer $name/CLK $mean $candidates]
   lappend moved $name $arrival
 }
+if {[llength $hangs]} {
+  hang_buffers $hangs
+}
 estimate_parasitics -placement
-puts "cts: [llength $registers] port registers, [expr {[llength $moved] / 2}] moved toward the mean of [format %.1f $mean] ps"
+puts "cts: [llength $registers] port registers, [expr {[llength $moved] / 2}] given a clock buffer toward the mean of [format %.1f $mean] ps"
 foreach {name arrival} $moved {
   set pin [get_pins $name/CLK]
-  puts "cts: $name from [format %.1f $arrival] to [format %.1f [get_property $pin arrival_max_rise]] ps on [get_full_name [get_nets -of_objects $pin]]"
+  puts "cts: $name from [format %.1f $arrival] to [format %.1f [get_property $pin arrival_max_rise]] ps"
 }
 
 # Read the constraints again once the macros are on the tree, so that the
@@ -313,15 +325,19 @@ estimate_parasitics -placement
 save_stage $flow_build/4_cts_tree.odb
 
 # Repair setup at SS, then hold at both corners. The hold margin covers the
-# few picoseconds that a block loses when timed flat in its top.
-repair_timing -setup -setup_margin 0 -skip_last_gasp
+# few picoseconds that a block loses when timed flat in its top. Hold repair
+# keeps 20 ps of setup slack on every path that it lengthens, so that its
+# delay cells go on the short branches: with no setup margin, route-2 had
+# three of them on a write-data path of the bank macro, which routing then
+# took 10 ps below zero.
+repair_timing -setup -setup_margin 10 -skip_last_gasp
 free_hold_cells
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 20
 report_corners cts_hold_repair
 
 # pad what repair left, then repair again
 pad_hold_endpoints cts 0 80 HB4xp67_ASAP7_75t_L
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 20
 detailed_placement
 optimize_mirroring
 

@@ -24,14 +24,17 @@ foreach inst [$block getInsts] {
 }
 
 # Repair with wide slew and capacitance margins. The nets of new buffers
-# have no extracted parasitics, so repair sees them without wires.
+# have no extracted parasitics, so repair sees them without wires. Setup is
+# repaired to 20 ps, since the full reroute below moved the worst slack by
+# 11 ps in route-2 (+1.5 ps after repair, -10.1 ps after the reroute), and
+# hold repair keeps 15 ps of setup slack on the paths that it lengthens.
 remove_fillers
 repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -setup -setup_margin 20 -skip_last_gasp
 free_hold_cells
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 15
 pad_hold_endpoints eco 0 80 HB4xp67_ASAP7_75t_L
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 15
 
 # Hold every unchanged cell while the new and resized ones are legalized.
 set held {}
