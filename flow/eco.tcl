@@ -7,6 +7,72 @@ set ::clock_tree_built 1
 load_corners $flow_build/6_final.odb
 set block [ord::get_db_block]
 
+# Swap LVT cells on the setup paths that are short of the margin to their
+# SLVT twins. The two have the same layout and pins, so the routed wires
+# stay as they are and the round needs no routing. Each short endpoint gets
+# one swap at a time along its worst path, from the endpoint back, until it
+# meets the margin. A swap that takes the hold slack through the cell below
+# the hold margin is undone. Flops, clock gates, delay cells and the clock
+# tree keep their cells.
+proc vt_swap_setup {stage setup_margin hold_margin} {
+  set ends {}
+  foreach end [find_timing_paths -path_delay max -scenes ss -group_path_count 100000 \
+                 -endpoint_path_count 1 -slack_max $setup_margin] {
+    lappend ends [get_full_name [$end pin]]
+  }
+  set tried {}
+  set swapped 0
+  set undone 0
+  set short 0
+  foreach name $ends {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports $name]
+    }
+    while {1} {
+      set path_end [lindex [find_timing_paths -path_delay max -scenes ss -to $pin] 0]
+      if {$path_end eq "" || [$path_end slack] * 1e12 >= $setup_margin} break
+      set candidate ""
+      foreach path_pin [[$path_end path] pins] {
+        set inst [get_cells -quiet -of_objects $path_pin]
+        if {$inst eq "" || [dict exists $tried [get_full_name $inst]]} continue
+        set ref [get_property $inst ref_name]
+        if {![regexp {^(.*)_ASAP7_75t_L$} $ref -> base]} continue
+        if {[regexp {^(SDF|DFF|ICG|HB|DHL|DLL)} $base]} continue
+        if {[string match clk* [get_full_name $inst]]} continue
+        set candidate $inst
+        break
+      }
+      if {$candidate eq ""} {
+        incr short
+        break
+      }
+      set inst_name [get_full_name $candidate]
+      dict set tried $inst_name 1
+      set base [regsub {_ASAP7_75t_L$} [get_property $candidate ref_name] {}]
+      set old [lindex [get_lib_cells */[get_property $candidate ref_name]] 0]
+      set new [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
+      if {$new eq ""} continue
+      replace_cell $candidate $new
+      set hold INF
+      foreach output [get_pins -of_objects $candidate -filter "direction == output"] {
+        set slack [get_property $output slack_min]
+        if {$slack ne "INF" && ($hold eq "INF" || $slack < $hold)} {
+          set hold $slack
+        }
+      }
+      if {$hold ne "INF" && $hold < $hold_margin} {
+        replace_cell $candidate $old
+        incr undone
+      } else {
+        incr swapped
+      }
+    }
+  }
+  puts "$stage: [llength $ends] endpoints under $setup_margin ps of setup slack, $swapped cells swapped to SLVT, $undone swaps undone for hold, $short endpoints left short"
+  return $short
+}
+
 # Time the round on an extraction of the routed wires, with the one set of
 # RC rules that the platform gives for both corners.
 define_process_corner -ext_model_index 0 X
@@ -82,13 +148,20 @@ detailed_route \
 set antennas [check_antennas -report_file $flow_build/reports/7_eco_antennas.rpt]
 puts "eco: $antennas antenna violations"
 
-# checks
+# The full reroute moves slack by tens of picoseconds on long nets behind
+# weak drivers (route-2: +1.5 ps before it, -10.1 ps after; a trial on the
+# same database: +20.0 ps before, -25.6 ps after on a bank macro's write
+# data). Time the new wires on an extraction and meet setup again by VT
+# swaps alone, which leave the wires as they are.
 global_connect
 check_placement -verbose
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_tns -min
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_build/7_eco_after.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $flow_build/7_eco_after.spef
+}
+report_corners eco_rerouted
+vt_swap_setup eco 10 5
+report_corners eco
 
 save_stage $flow_build/7_eco.odb
