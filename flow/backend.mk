@@ -7,8 +7,10 @@ BACKEND_OPENROAD_ROUTE = env FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(BACKEND_ROU
   openroad -no_splash -threads $(BACKEND_ROUTE_THREADS) -exit
 BACKEND_VIEWS := $(FLOW_BUILD)/views
 
-# The tree starts from the stitched chains once they exist.
-CTS_SOURCE_ODB = $(firstword $(wildcard $(FLOW_BUILD)/3_1_chains.odb) $(PLACED_ODB))
+# The tree starts from the stitched chains. Taking the placed database
+# when the chains did not exist yet, as an earlier rule did, left a build
+# from an empty folder without scan chains.
+CTS_SOURCE_ODB = $(FLOW_BUILD)/3_1_chains.odb
 
 # clock tree and repair at SS and FF
 $(FLOW_BUILD)/keys/cts.key: $(CTS_SOURCE_ODB) FORCE

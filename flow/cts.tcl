@@ -3,11 +3,10 @@
 source flow/common.tcl
 source flow/corners.tcl
 
-# The chains change only scan wiring, so the tree starts from the stitched
-# database once it exists.
+# The tree starts from the stitched chains, and stops without them.
 set source_odb $flow_build/3_1_chains.odb
 if {![file exists $source_odb]} {
-  set source_odb $flow_build/3_place.odb
+  error "cts: $source_odb is missing; stitch the chains first"
 }
 puts "cts: starting from $source_odb"
 load_corners $source_odb

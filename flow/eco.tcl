@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 # one swap at a time along its worst path, from the endpoint back, until it
 # meets the margin. A swap that takes the hold slack through the cell below
 # the hold margin is undone. Flops, clock gates, delay cells and the clock
-# tree keep their cells.
+# tree keep their cells. Returns the swaps as instance and cell names.
 proc vt_swap_setup {stage setup_margin hold_margin} {
   set ends {}
   foreach end [find_timing_paths -path_delay max -scenes ss -group_path_count 100000 \
@@ -21,7 +21,7 @@ proc vt_swap_setup {stage setup_margin hold_margin} {
     lappend ends [get_full_name [$end pin]]
   }
   set tried {}
-  set swapped 0
+  set swaps {}
   set undone 0
   set short 0
   foreach name $ends {
@@ -65,12 +65,12 @@ proc vt_swap_setup {stage setup_margin hold_margin} {
         replace_cell $candidate $old
         incr undone
       } else {
-        incr swapped
+        lappend swaps [[sta::sta_to_db_inst $candidate] getName] [get_property $new name]
       }
     }
   }
-  puts "$stage: [llength $ends] endpoints under $setup_margin ps of setup slack, $swapped cells swapped to SLVT, $undone swaps undone for hold, $short endpoints left short"
-  return $short
+  puts "$stage: [llength $ends] endpoints under $setup_margin ps of setup slack, [expr {[llength $swaps] / 2}] cells swapped to SLVT, $undone swaps undone for hold, $short endpoints left short"
+  return $swaps
 }
 
 # Time the round on an extraction of the routed wires, with the one set of
@@ -87,6 +87,32 @@ report_corners eco_before
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Sign-off allows a port register 5% of the period (58.8 ps) from the mean
+# register arrival. The tree stage hangs a port register that it finds far
+# from the mean on a buffer of its own, but it judges with placement
+# parasitics: in run route-3 the pass-through's entry_valid, hung on the
+# register tree's root net, came 65 ps early after routing. A port
+# register that is still more than 40 ps early gets one more buffer in
+# front of its clock pin, before the repairs see the new clock.
+set mean [mean_clock_arrival clk ss]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_port_* [$inst getName]]} continue
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival >= $mean - 40} continue
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+      -buffer_name clkbuf_port_eco -net_name clkbuf_port_eco_net
+    puts "eco: [get_full_name $pin] at [format %.1f $arrival] ps against a mean of [format %.1f $mean] ps, given one more clock buffer"
+  }
+}
+foreach net [$block getNets] {
+  if {[string match clkbuf_port_eco_net* [$net getName]]} {
+    $net setSigType CLOCK
+  }
 }
 
 # Repair with wide slew and capacitance margins. The nets of new buffers
@@ -152,16 +178,28 @@ puts "eco: $antennas antenna violations"
 # weak drivers (route-2: +1.5 ps before it, -10.1 ps after; a trial on the
 # same database: +20.0 ps before, -25.6 ps after on a bank macro's write
 # data). Time the new wires on an extraction and meet setup again by VT
-# swaps alone, which leave the wires as they are.
+# swaps alone, which leave the wires as they are. Extraction rewrites the
+# wires in the database it reads (in run route-3 the saved block then broke
+# the router's own rules in 30,000 places and lost 13 shapes in the GDS), so
+# the routed block is saved first and the swaps are made on a fresh read of
+# it.
 global_connect
 check_placement -verbose
+save_stage $flow_build/7_eco_routed.odb
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_build/7_eco_after.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $flow_build/7_eco_after.spef
 }
 report_corners eco_rerouted
-vt_swap_setup eco 10 5
+set swaps [vt_swap_setup eco 10 5]
 report_corners eco
 
-save_stage $flow_build/7_eco.odb
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $flow_build/7_eco_routed.odb
+set routed_block [[$routed getChip] getBlock]
+foreach {name master} $swaps {
+  [$routed_block findInst $name] swapMaster [$routed findMaster $master]
+}
+odb::write_db $routed $flow_build/7_eco.odb
+puts "saved $flow_build/7_eco.odb with [expr {[llength $swaps] / 2}] swaps"
