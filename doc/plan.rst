@@ -318,3 +318,21 @@ supply pins are the M9 straps, which the GPU's grid feeds. Static IR drop must
 stay within 3% of the supply on each rail, with 1.8 mW for each macro, and is
 signed off on the isotropic run with the pass-through busy, the heavier of the
 two workloads.
+
+ECO round
+---------
+
+The ECO round (``flow/eco.tcl``) starts from the filled, routed block and
+times it on its own extraction. A port register that the tree stage left
+more than 40 ps early gets one more clock buffer. Repair then fixes slew and
+capacitance with 30% margins, setup to +20 ps and hold to +10 ps, keeping
+15 ps of setup slack on the paths that hold repair lengthens. The new and
+resized cells are legalized with every other cell held, and the whole
+block is routed again from a new global route, since rerouting only the
+touched nets left breaks in untouched ones. The reroute moves slack by up
+to a few tens of picoseconds, so the routed block is saved, extracted
+again, and every setup path under 10 ps gets its LVT cells swapped to SLVT
+one at a time from the endpoint back, each swap kept only while the hold
+slack through the cell stays at 5 ps or more. The SLVT twins share layout
+and pins, so the swaps are made on a fresh read of the saved block and need
+no routing: extraction rewrites the wires of the database that it reads.

@@ -97,6 +97,16 @@ are at SS (0.63 V, 100 C) with the ``func`` constraints at 1.176 ns.
      - 0 router violations, DRC and LVS pass
      - 13,319 um2 of cells, 102,398 placed
      - ``route-2.rst``
+   * - route-3
+     - a98452c, ECO script of 978065b
+     - whole flow from an empty build and sign-off
+     - +17.2 (sign-off, on rewritten wires)
+     - 0.0
+     - +5.4 FF
+     - 0
+     - 0 router violations in the ECO reroute; sign-off's routing, DRC and LVS failed on wires that extraction had rewritten
+     - 13,150 um2 of cells, 100,737 placed
+     - ``route-3.rst``
 
 lanes-1 is ``make lanes`` (``tb/run_lanes.sh``), which builds the bench
 against copies of the top with ``PROBE_LANES`` set to 2 and 3. Both runs

@@ -123,20 +123,31 @@ signoff/aniso.toml` counts as signed off.
 
 ## Open items
 
-- Setup misses by 9.95 ps at SS on four endpoints of the lane 1 accumulate
-  loop into a bank macro's write data. Hold repair put three delay cells on
-  that path against the macro's write-data hold (`runs/route-2.rst`).
-- Clock-pin slew is 111.75 ps at TT on 15 flops (limit 60). The tree stage's
-  port-register balancing moved eight port registers onto one level-5 clock
-  net, which brought their arrivals within the port-skew limit but made the
-  net long.
-- The block has 102,398 placed cells after the tree, repair and the ECO
-  round (route-2), above the 100,000 of the limits, which the size check
-  applies to the synthesized netlist (85,568 cells).
+- `make signoff` has run once from an empty build (route-3, a clean clone of
+  a98452c with the ECO script of 978065b), and its sign-off failed, partly
+  on two faults of the flow that are now fixed: the chains were never
+  stitched from an empty build, and the ECO round's extraction rewrote the
+  saved wires. No run of the fixed flow from an empty build has been made.
+  See `runs/route-3.rst`.
+- In route-3 the pass-through's `entry_valid` was clocked 65.4 ps before the
+  mean at SS (port-skew limit 58.8 ps), four flops of lane 0's A2 leaf saw
+  65.4 ps of clock slew at TT (limit 60), and `output2269/A` saw 0.3268 ns of
+  slew at SS (limit 0.32). The ECO round now buffers an early port register;
+  the leaf slew and the output-net slew have no fix yet.
+- Repair in the ECO round sees the nets that it changes without wires until
+  the reroute, so a net can leave the round over a limit that repair had
+  met (`output2269/A` in route-3).
+- The block has 100,737 placed cells after the tree, repair and the ECO
+  round (route-3), above the 100,000 planned cells of the limits; the size
+  check applies 1.5 times that plan to the synthesized netlist (78,754 logic
+  cells). About 10,000 of the placed cells are hold delay cells, over half
+  of them on scan hops.
 - The ECO round routes the whole block again, because rerouting only the
   touched nets left breaks in untouched nets and the router stopped.
 - The port-register search in `flow/cts.tcl` walks the netlist forward from
   the inputs and back from the outputs in two loops of the same shape.
+- The macro clock buffers are hung one at a time with a parasitic estimate
+  for each candidate net, about 12 minutes of the tree stage.
 - Four mutants survive the mutant check. Three cannot be reached by any input
   that the interface allows, and one changes only how often the ring side
   resends an unchanged configuration (see `runs/bench-1.rst`).
