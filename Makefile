@@ -33,9 +33,11 @@ xcheck: $(FLOW_BUILD)/synth/aniso.v
 scan-sim-final: $(FLOW_BUILD)/7_eco_final.odb
 	SCAN_SIM_ODB=$(FLOW_BUILD)/7_eco_final.odb SCAN_SIM_WORK=build/scan_sim_final scripts/scan_shift_sim.sh
 
-# whole sign-off: the command on the final layout, then the project's own
-# scan shift and four-state simulations, and the hand-off views
-signoff: signoff-full scan-sim-final xcheck flow-check views doc/images/aniso_routed.png
+# whole sign-off: the project's own scan shift and four-state simulations,
+# the floorplan check, the hand-off views and the picture, then the command
+# on the final layout. The command comes last, so that a failed check there
+# (make stops at the first failing target) leaves the rest made.
+signoff: scan-sim-final xcheck flow-check views doc/images/aniso_routed.png signoff-full
 
 signoff-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/rtl

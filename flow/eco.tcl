@@ -73,6 +73,115 @@ proc vt_swap_setup {stage setup_margin hold_margin} {
   return $swaps
 }
 
+# Largest slew at a net's load pins, in ps, over the loaded corners.
+proc net_load_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Clock-pin slew. Sign-off holds clock pins to 60 ps at TT, and route-3 had
+# 65.4 ps at four flops of one lane's level-4 net on the routed wires,
+# which the tree stage had judged with placement parasitics. Each clock net
+# whose worst sink slew at SS on the extracted wires is above the limit
+# gets a stronger driver: a BUFx4 or BUFx8 becomes a BUFx12, and a BUFx12
+# its SLVT twin, which has the same layout. The ECO's placement and reroute
+# below take the wider cells, and its repairs see the earlier arrivals.
+proc clock_slew_repair {stage limit} {
+  set block [ord::get_db_block]
+  set fixed 0
+  set left 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set worst [net_load_slew $net]
+    if {$worst <= $limit} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
+    set new ""
+    if {[regexp {^BUFx(4|8)_ASAP7_75t_L$} $master]} {
+      set new BUFx12_ASAP7_75t_L
+    } elseif {$master eq "BUFx12_ASAP7_75t_L"} {
+      set new BUFx12_ASAP7_75t_SL
+    }
+    if {$new eq ""} {
+      puts "$stage: clock net [$net getName] at [format %.1f $worst] ps, driver $master left as it is"
+      incr left
+      continue
+    }
+    replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */$new] 0]
+    puts "$stage: clock net [$net getName] at [format %.1f $worst] ps, driver [$driver getName] from $master to $new, now [format %.1f [net_load_slew $net]] ps"
+    incr fixed
+  }
+  puts "$stage: $fixed clock drivers strengthened for sink slew above $limit ps at SS, $left left"
+}
+
+# Signal slew after the reroute. Sign-off holds every pin to Liberty's
+# 320 ps at SS, and route-3 had 326.8 ps at an output buffer's input on a
+# net that the reroute had lengthened after repair had judged it without
+# wires. A net whose worst load slew is above the limit gets the SLVT twin
+# of its LVT driver, which keeps the wires; a swap that takes the hold
+# slack at the driver's output under the hold margin is undone. Returns
+# the swaps as instance and cell names.
+proc slew_swap {stage limit hold_margin} {
+  set block [ord::get_db_block]
+  set swaps {}
+  set left 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set worst [net_load_slew $net]
+    if {$worst <= $limit} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
+    set new ""
+    if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base] && ![regexp {^(ICG|HB|DHL|DLL)} $base]} {
+      set new [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
+    }
+    if {$new eq ""} {
+      puts "$stage: net [$net getName] at [format %.1f $worst] ps, driver $master left as it is"
+      incr left
+      continue
+    }
+    set cell [get_cells [$driver getName]]
+    set old [lindex [get_lib_cells */$master] 0]
+    replace_cell $cell $new
+    set hold INF
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      set slack [get_property $output slack_min]
+      if {$slack ne "INF" && ($hold eq "INF" || $slack < $hold)} {
+        set hold $slack
+      }
+    }
+    if {$hold ne "INF" && $hold < $hold_margin} {
+      replace_cell $cell $old
+      puts "$stage: net [$net getName] at [format %.1f $worst] ps, SLVT driver undone for hold"
+      incr left
+      continue
+    }
+    puts "$stage: net [$net getName] at [format %.1f $worst] ps, driver [$driver getName] to [get_property $new name], now [format %.1f [net_load_slew $net]] ps"
+    lappend swaps [$driver getName] [get_property $new name]
+  }
+  puts "$stage: [expr {[llength $swaps] / 2}] drivers swapped to SLVT for load slew above $limit ps, $left left"
+  return $swaps
+}
+
 # Time the round on an extraction of the routed wires, with the one set of
 # RC rules that the platform gives for both corners.
 define_process_corner -ext_model_index 0 X
@@ -114,6 +223,8 @@ foreach net [$block getNets] {
     $net setSigType CLOCK
   }
 }
+
+clock_slew_repair eco 70
 
 # Repair with wide slew and capacitance margins. The nets of new buffers
 # have no extracted parasitics, so repair sees them without wires. Setup is
@@ -193,6 +304,7 @@ foreach corner {ss ff} {
 }
 report_corners eco_rerouted
 set swaps [vt_swap_setup eco 10 5]
+lappend swaps {*}[slew_swap eco 300 5]
 report_corners eco
 
 set routed [odb::dbDatabase_create]

@@ -94,9 +94,10 @@ clean checkout. Other targets:
 
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A stage runs
 again only when the content of its inputs changes. Outputs go to `build/`,
-which you can make a link to a folder of your choice. The whole flow takes
-about three hours on 15 cores, half of it in the clock tree, global routing
-and the two detailed routes.
+which you can make a link to a folder of your choice. The whole flow took
+2 h 45 min from an empty build to the ECO database on 15 cores, with a
+second run beside it, and the sign-off run 30 minutes more (route-3); most
+of it is the clock tree, global routing and the two detailed routes.
 
 ## Tools
 
