@@ -324,7 +324,10 @@ ECO round
 
 The ECO round (``flow/eco.tcl``) starts from the filled, routed block and
 times it on its own extraction. A port register that the tree stage left
-more than 40 ps early gets one more clock buffer. Repair then fixes slew and
+more than 40 ps early gets one more clock buffer, and a clock net whose
+sink slew at SS on the extracted wires is above 70 ps gets a stronger
+driver (a BUFx4 or BUFx8 becomes a BUFx12, a BUFx12 its SLVT twin), since
+sign-off holds clock pins to 60 ps at TT. Repair then fixes slew and
 capacitance with 30% margins, setup to +20 ps and hold to +10 ps, keeping
 15 ps of setup slack on the paths that hold repair lengthens. The new and
 resized cells are legalized with every other cell held, and the whole
@@ -336,3 +339,7 @@ one at a time from the endpoint back, each swap kept only while the hold
 slack through the cell stays at 5 ps or more. The SLVT twins share layout
 and pins, so the swaps are made on a fresh read of the saved block and need
 no routing: extraction rewrites the wires of the database that it reads.
+A net whose load slew at SS is still above 300 ps after the reroute (the
+limit is Liberty's 320 ps) gets the SLVT twin of its LVT driver in the same
+way, under the same hold check.
+

@@ -107,6 +107,16 @@ are at SS (0.63 V, 100 C) with the ``func`` constraints at 1.176 ns.
      - 0 router violations in the ECO reroute; sign-off's routing, DRC and LVS failed on wires that extraction had rewritten
      - 13,150 um2 of cells, 100,737 placed
      - ``route-3.rst``
+   * - route-4
+     - a247422
+     - whole flow from an empty build and sign-off, in one run
+     - +12.2 (sign-off)
+     - 0.0
+     - -23.9 FF (one scan hop)
+     - 0
+     - 0 router violations; sign-off's routing, DRC and LVS pass
+     - 13,369 um2 of cells
+     - ``route-4.rst``
 
 lanes-1 is ``make lanes`` (``tb/run_lanes.sh``), which builds the bench
 against copies of the top with ``PROBE_LANES`` set to 2 and 3. Both runs

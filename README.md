@@ -12,7 +12,7 @@ flat on ASAP7 at 850 MHz (SS, 0.63 V, 100 C, hold at FF), with nine
 
 ![Routed layout](doc/images/aniso_routed.png)
 
-The picture shows the routed block after the ECO round (run route-2): the
+The picture shows the routed block after the ECO round (run route-4): the
 eight bank macros in the macro row at the south with their lane channels, the
 tag macro in the north band, the request and result pins on the north edge,
 the probe and return pins on the south edge, and the pass-through and ring
@@ -34,30 +34,38 @@ failing test.
 
 ## Targets and results
 
-The block is not signed off: the full sign-off run (route-2) ended SIGNOFF FAIL with 26 checks passed and two failed, a 10 ps setup miss and a clock-slew miss, both listed in `signoff/pending`. The figures below come from the runs named in the last column,
-which `runs/runs.rst` lists with their commits.
+The block is not signed off. `make signoff` ran end to end from a clean
+checkout of a247422 with an empty build (run route-4, `runs/route-4.rst`),
+and the sign-off command ended SIGNOFF FAIL with 25 checks passed and two
+failed: hold on one scan hop after the ECO round's reroute (-23.9 ps at FF)
+and clock checks (67.6 ps of clock-pin slew at TT on lane 0's A2 leaf, limit
+60; one port register 70.6 ps late at SS, limit 58.8). Structure, routing,
+DRC, LVS, electrical, IR, power, equivalence, gate simulation, coverage and
+mutants passed. Each miss is listed in `signoff/pending`. The figures below
+come from the runs named in the last column, which `runs/runs.rst` lists
+with their commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Collision stream, probes per cycle | 4.00 | 4.00 | bench-1, route-2 |
-| Isotropic stream, quads per cycle | 1.00 | 1.00 | bench-1, route-2 |
+| Collision stream, probes per cycle | 4.00 | 4.00 | bench-1, route-4 |
+| Isotropic stream, quads per cycle | 1.00 | 1.00 | bench-1, route-4 |
 | Collision and isotropic rates at `PROBE_LANES` 2 and 3 | 2.00 and 0.50, 2.91 and 0.50 | 2.00 and 0.50, 2.91 and 0.50 | lanes-1 |
 | Pass-through latency | exactly 2 cycles | 2 cycles on every word | bench-1 |
-| Bench runs bit-exact against the model, RTL and both netlists | all | all 16 runs on the RTL, 24 netlist runs pass | route-2 |
+| Bench runs bit-exact against the model, RTL and both netlists | all | all 16 runs on the RTL, 24 netlist runs pass | route-4 |
 | Line and branch coverage | 90% each | 99.0% lines, 98.6% branches | bench-1 |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench-1 |
-| Setup slack at SS, 1.176 ns, both modes | not negative | -9.95 ps (func, SS, 4 endpoints), +5.38 ns in shift | route-2 |
-| Hold slack at SS, TT and FF, both modes | not negative | +6.8 ps (FF), +15.2 ps (SS) | route-2 |
-| Slew, capacitance and clock checks | sign-off's limits | slew, capacitance and port skew (48 ps) pass; clock-pin slew 111.75 ps at TT on 15 pins, limit 60 | route-2 |
-| Static IR drop per rail | 3% | 1.86% (13.1 mV) | route-2 |
-| DRC, LVS and routing | clean | 0 router violations, DRC and LVS pass | route-2 |
-| Routing layers | signals on M1 to M7 | M2 to M7, supplies up to M9 | route-2 |
-| SLVT share of placed cells | at most 25% | 0.97% | place-1 |
+| Setup slack at SS, 1.176 ns, both modes | not negative | +12.2 ps | route-4 |
+| Hold slack at SS, TT and FF, both modes | not negative | -23.9 ps (FF), -16.4 ps (TT), -2.9 ps (SS), one scan hop | route-4 |
+| Slew, capacitance and clock checks | sign-off's limits | slew and capacitance pass; clock-pin slew 67.6 ps at TT on 7 pins (limit 60); port skew 70.6 ps at SS on 2 of 3,424 port registers (limit 58.8) | route-4 |
+| Static IR drop per rail | 3% | 1.87% (13.1 mV) | route-4 |
+| DRC, LVS and routing | clean | 0 router violations; routing, DRC and LVS pass | route-4 |
+| Routing layers | signals on M1 to M7 | M2 to M7, supplies up to M9 | route-4 |
+| SLVT share of placed cells | at most 25% | 1.16% of 88,813 cells | route-4 |
 | Starting utilization | 52% | 51.97% | place-1 |
 | Die outline | 1.5:1, long axis east-west | 206.39 x 137.70 um (1.499:1) | place-1 |
-| Synthesized cells | at most 1.5 times the planned 100,000 | 85,568 | route-2 |
-| Scan shift through all 17 chains | no wrong bit | 17 of 17 chains pass | route-2 |
-| Power on the isotropic workload | reported | 95.2 mW at TT, 58.8 mW of it in the macros | route-2 |
+| Synthesized cells | at most 1.5 times the planned 100,000 | 85,568 | route-4 |
+| Scan shift through all 17 chains | no wrong bit | 17 of 17 chains pass on the ECO database | route-4 |
+| Power on the isotropic workload | reported | 95.4 mW at TT | route-4 |
 
 Synthesis gave 81,543 cells at `PROBE_LANES` = 2, 86,359 at 3 and 85,577 at 4
 (commit b0ef6fd, `make synth-lanes`). The planned size of about 50,000 cells
@@ -92,12 +100,15 @@ clean checkout. Other targets:
 | `make signoff` | Everything from a clean checkout to the ECO database, the full sign-off run, the shift and four-state simulations, the floorplan check, the views and the routed picture |
 | `make flow-reports` | Timing, utilization by band and unit, and the SLVT share after placement |
 
-`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. A stage runs
-again only when the content of its inputs changes. Outputs go to `build/`,
-which you can make a link to a folder of your choice. The whole flow took
-2 h 45 min from an empty build to the ECO database on 15 cores, with a
-second run beside it, and the sign-off run 30 minutes more (route-3); most
-of it is the clock tree, global routing and the two detailed routes.
+`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; it runs the
+project's own checks first and the sign-off command last, so give `make -k`
+to keep going past a failed check. A stage runs again only when the content
+of its inputs changes. Outputs go to `build/`, which you can make a link to
+a folder of your choice. From an empty build the flow took about 4 h 10 min
+to the ECO database on 15 cores, with other sessions beside it for part of
+the time, and the views and the sign-off run about an hour more (route-4);
+most of it is the clock tree, global routing, the detailed route and the
+ECO round.
 
 ## Tools
 
@@ -124,29 +135,32 @@ signoff/aniso.toml` counts as signed off.
 
 ## Open items
 
-- `make signoff` has run once from an empty build (route-3, a clean clone of
-  a98452c with the ECO script of 978065b), and its sign-off failed, partly
-  on two faults of the flow that are now fixed: the chains were never
-  stitched from an empty build, and the ECO round's extraction rewrote the
-  saved wires. No run of the fixed flow from an empty build has been made.
-  See `runs/route-3.rst`.
-- In route-3 the pass-through's `entry_valid` was clocked 65.4 ps before the
-  mean at SS (port-skew limit 58.8 ps), four flops of lane 0's A2 leaf saw
-  65.4 ps of clock slew at TT (limit 60), and `output2269/A` saw 0.3268 ns of
-  slew at SS (limit 0.32). The ECO round now buffers an early port register;
-  the leaf slew and the output-net slew have no fix yet.
-- Repair in the ECO round sees the nets that it changes without wires until
-  the reroute, so a net can leave the round over a limit that repair had
-  met (`output2269/A` in route-3).
-- The block has 100,737 placed cells after the tree, repair and the ECO
-  round (route-3), above the 100,000 planned cells of the limits; the size
-  check applies 1.5 times that plan to the synthesized netlist (78,754 logic
-  cells). About 10,000 of the placed cells are hold delay cells, over half
-  of them on scan hops.
+- In route-4 one scan hop misses hold after the ECO round's reroute:
+  `u_split.output_slot[2]` QN to `u_accum.g_lane[1].u_lane.u_flags.slot_active[24]`
+  SI, -23.9 ps at FF, -16.4 ps at TT and -2.9 ps at SS in both modes
+  (+0.2 ps before the reroute). The round has no hold step after its
+  reroute; a delay cell on that SI, placed and routed by the same kind of
+  round, is the next change.
+- Lane 0's A2 leaf (`clknet_4_15_0`) reads 76 to 79 ps of clock slew at SS
+  on its routed wires behind a BUFx12, where the wire and not the driver
+  sets the slew, so the SLVT driver that the ECO round gives it takes off
+  only 3 ps. Splitting the leaf with a buffer by its far sinks was tried
+  on the tree database of this flow with placement parasitics, and is not
+  in the flow: inserting a buffer after a driver swap in one session
+  stopped OpenROAD (EST-0104), and the split was not run on a routed block.
+- The ECO round's last report printed a worst setup slack of -419 ps on
+  one endpoint outside the path groups it lists (route-4); sign-off's setup
+  items passed, and the endpoint was not traced.
 - The ECO round routes the whole block again, because rerouting only the
   touched nets left breaks in untouched nets and the router stopped.
+- The block has about 100,700 placed cells after the tree, repair and the
+  ECO round (route-3), above the 100,000 planned cells of the limits; the
+  size check applies 1.5 times that plan to the synthesized netlist. About
+  10,000 of the placed cells are hold delay cells, over half of them on
+  scan hops.
 - The port-register search in `flow/cts.tcl` walks the netlist forward from
-  the inputs and back from the outputs in two loops of the same shape.
+  the inputs and back from the outputs in two loops of the same shape, and
+  the hold check after an SLVT swap in `flow/eco.tcl` is written twice.
 - The macro clock buffers are hung one at a time with a parasitic estimate
   for each candidate net, about 12 minutes of the tree stage.
 - Four mutants survive the mutant check. Three cannot be reached by any input
