@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# Test of the ECO status checks in flow/eco_status.sh on good and bad status
+# files: a negative slack, a missing line, an unparsed value and a nonzero
+# count must each fail the check that reads them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+source flow/eco_status.sh
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+failures=0
+expect() {
+  local want=$1 check=$2 text=$3 name=$4
+  printf '%b' "$text" > "$work/status"
+  if $check "$work/status"; then got=pass; else got=fail; fi
+  if [ "$got" = "$want" ]; then
+    echo "eco status: $name: $check gives $got as expected"
+  else
+    echo "eco status: $name: $check gives $got, expected $want"
+    failures=$((failures + 1))
+  fi
+}
+good='setup_ss 11.6\nhold_ss 25.8\nhold_ff 9.6\nport_registers_off 0\nclock_nets_slow 0\n'
+expect pass met "$good" "met block"
+expect pass tree_clean "$good" "clean tree"
+expect pass met 'setup_ss INF\nhold_ss 0.0\nhold_ff 3\n' "INF and zero slack"
+expect fail met 'setup_ss 11.6\nhold_ss 25.8\nhold_ff -0.1\n' "hold miss at FF"
+expect fail met 'setup_ss 11.6\nhold_ss 25.8\n' "missing hold_ff line"
+expect fail met 'setup_ss 11.6\nhold_ss nan\nhold_ff 3\n' "unparsed slack"
+expect fail tree_clean 'port_registers_off 1\nclock_nets_slow 0\n' "one port register off"
+expect fail tree_clean 'port_registers_off 0\n' "missing clock_nets_slow line"
+expect fail tree_clean 'port_registers_off x\nclock_nets_slow 0\n' "unparsed count"
+if [ "$failures" -ne 0 ]; then
+  echo "eco status: FAIL ($failures cases)"
+  exit 1
+fi
+echo "eco status: PASS"
