@@ -7,17 +7,20 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/accept.mk
 
-.PHONY: test bench lanes ring-chain scan-sim scan-sim-final xcheck signoff signoff-rtl signoff-early
+.PHONY: test bench lanes eco-status ring-chain scan-sim scan-sim-final xcheck signoff signoff-rtl signoff-early
 
 # CI test: RTL sign-off checks, the flow through global placement, the early
 # sign-off run on the placed database and the floorplan targets
-test: signoff-rtl place signoff-early flow-check
+test: eco-status signoff-rtl place signoff-early flow-check
 
 bench:
 	tb/run_bench.sh
 
 lanes:
 	tb/run_lanes.sh
+
+eco-status:
+	tests/run_eco_status.sh
 
 ring-chain:
 	tests/run_ring_chain.sh
@@ -34,12 +37,14 @@ xcheck: $(FLOW_BUILD)/synth/aniso.v
 scan-sim-final: $(FLOW_BUILD)/7_eco_final.odb
 	SCAN_SIM_ODB=$(FLOW_BUILD)/7_eco_final.odb SCAN_SIM_WORK=build/scan_sim_final scripts/scan_shift_sim.sh
 
-# whole sign-off: the project's own scan shift and four-state simulations,
-# the floorplan check, the hand-off views with their acceptance and the
-# picture, then the command on the final layout. The command comes last, so
-# that a failed check there (make stops at the first failing target) leaves
-# the rest made.
-signoff: scan-sim-final xcheck flow-check views accept-views doc/images/aniso_routed.png signoff-full
+# whole sign-off: the command on the final layout, the project's own scan
+# shift and four-state simulations, the floorplan check, the hand-off views
+# with their acceptance and the picture. The command reads none of the
+# project's views, so it is listed first: with make -j 2 it runs beside the
+# views, their acceptance and the simulations (about 50 minutes each way)
+# instead of after them. Give make -k, so that a failed target leaves the
+# rest made.
+signoff: signoff-full scan-sim-final xcheck flow-check views accept-views doc/images/aniso_routed.png
 
 signoff-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/rtl

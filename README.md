@@ -82,7 +82,8 @@ The test command, which CI runs, is:
 
     make test
 
-It runs `signoff run signoff/aniso.toml --only
+It runs the test of the ECO status checks (`tests/run_eco_status.sh`, which
+feeds them good and spoiled status files), `signoff run signoff/aniso.toml --only
 lock,design,bench,coverage,mutants`, the flow from synthesis through
 placement, `signoff run --early` on the placed database, and the floorplan and
 scan-target check (`scripts/flow_check.tcl`). It takes about 15 minutes from a
@@ -97,7 +98,8 @@ clean checkout. Other targets:
 | `make flow` | The flow through placement with its reports and the cell counts at 2, 3 and 4 lanes |
 | `make chains`, `make scan-sim` | Stitches the scan chains, then shifts a pattern through every chain |
 | `make cts`, `grt`, `route`, `final` | Clock tree, global and detailed routing, fill and GDS (`flow/backend.mk`) |
-| `make eco` | The ECO rounds on the routed block, each on its own extraction, with fill and GDS, then timing in both modes at SS, TT and FF; fails on a setup or hold miss |
+| `make eco` | The ECO rounds on the routed block, each on its own extraction, with fill and GDS, then timing in both modes at SS, TT and FF; fails on a setup or hold miss. No round runs when the extracted routed block meets timing and has no port register more than 40 ps from the mean arrival and no clock net above 70 ps of sink slew at SS |
+| `make eco-status` | Feeds the ECO's status checks good and spoiled status files |
 | `make views` | LEF, netlist, SPEF, Liberty at SS and at FF and an SDC for each mode, each corner and mode in a session of its own, in `build/flow/views/` |
 | `make accept-views` | Uses the views as the top owner does, in fresh sessions without the database, and shows each check failing once on a spoiled view (`scripts/accept_views.sh`) |
 | `make scan-sim-final` | The shift simulation on the database after the ECO round |
@@ -105,9 +107,10 @@ clean checkout. Other targets:
 | `make signoff` | Everything from a clean checkout to the ECO database, the shift and four-state simulations, the floorplan check, the views and their acceptance, the routed picture and the full sign-off run |
 | `make flow-reports` | Timing, utilization by band and unit, and the SLVT share after placement |
 
-`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`; it runs the
-project's own checks first and the sign-off command last, so give `make -k`
-to keep going past a failed check. A stage runs again only when the content
+`make -k -j 2 signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
+`-k` keeps it going past a failed check, and `-j 2` runs the sign-off
+command (8 threads) beside the views, their acceptance and the simulations,
+which it does not read. A stage runs again only when the content
 of its inputs changes. Outputs go to `build/`, which you can make a link to
 a folder of your choice. From an empty build the flow took about 4 h 10 min
 to the ECO database on 15 cores, with other sessions beside it for part of
@@ -130,7 +133,7 @@ signoff/aniso.toml` counts as signed off.
 | `rtl/` | SystemVerilog RTL, one module per file, with wrappers for the macros, clock gates and synchronizers |
 | `model/` | The bit-exact reference model |
 | `tb/` | The self-checking testbench, its run scripts and the macro and clock-gate simulation models |
-| `tests/` | The ring chain test and the scan and four-state benches |
+| `tests/` | The ring chain test, the scan and four-state benches and the ECO status test |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Synthesis settings and the OpenROAD stages |
 | `scripts/` | Flow reports and checks (band utilization, SLVT share, floorplan check, scan and four-state simulations) |
