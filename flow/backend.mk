@@ -51,7 +51,7 @@ $(BACKEND_VIEWS)/aniso.%.sdc: $(FLOW_BUILD)/keys/views.key
 # fill and GDS, then timing in both modes at SS, TT and FF. The stage fails
 # when a setup or hold miss remains, and leaves its databases for diagnosis.
 $(FLOW_BUILD)/keys/eco.key: $(FLOW_BUILD)/6_final.odb FORCE
-	$(call flow_key,$< $(FLOW_COMMON) flow/eco.sh flow/eco.tcl flow/eco_check.tcl flow/corners.tcl flow/finish.tcl constraints/aniso.shift.sdc,threads=$(BACKEND_ROUTE_THREADS))
+	$(call flow_key,$< $(FLOW_COMMON) flow/eco.sh flow/eco_status.sh flow/eco.tcl flow/eco_check.tcl flow/corners.tcl flow/finish.tcl constraints/aniso.shift.sdc,threads=$(BACKEND_ROUTE_THREADS))
 $(FLOW_BUILD)/7_eco_final.gds: $(FLOW_BUILD)/keys/eco.key
 	env FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(BACKEND_ROUTE_THREADS) PROBE_LANES=$(PROBE_LANES) flow/eco.sh
 	$(FLOW_STAGE) eco_final env FINISH_SOURCE=$(FLOW_BUILD)/7_eco.odb FINISH_STEM=$(FLOW_BUILD)/7_eco_final \

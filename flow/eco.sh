@@ -15,19 +15,20 @@ extract() {
   cat "$build/$stem.status"
 }
 
-# Check that a status file shows setup at SS and hold at SS and FF met.
-met() {
-  awk '$2 == "INF" || $2 + 0 >= 0 { met++ } END { exit !(NR == 3 && met == NR) }' "$1"
-}
+# status checks: met and tree_clean
+source flow/eco_status.sh
 
 # Repair and route the touched nets again until the extracted block meets
-# timing or the rounds run out. The first round always runs, since it also
-# balances the port registers and the clock slew on the extracted wires.
+# timing or the rounds run out. The first round also balances the port
+# registers and the clock slew on the extracted wires, so it runs unless
+# the routed block meets timing and has neither to mend. A round costs about
+# 40 minutes, most of it in the detailed router's whole-block passes.
 source=$build/6_final.odb
 stem=7_eco_0
 extract "$source" "$stem"
 for round in $(seq 1 "$rounds"); do
-  if [ "$round" -gt 1 ] && met "$build/$stem.status"; then
+  if met "$build/$stem.status" && { [ "$round" -gt 1 ] || tree_clean "$build/$stem.status"; }; then
+    echo "eco: $stem needs no round $round"
     break
   fi
   ECO_STEP=edit ECO_ROUND=$round ECO_SOURCE=$source ECO_SPEF=$build/$stem.spef \

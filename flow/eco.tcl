@@ -10,35 +10,6 @@ set spef $::env(ECO_SPEF)
 load_corners $source_odb
 set block [ord::get_db_block]
 
-# Extraction rewrites the wires of the database that it reads (in run
-# route-3 a block saved after it broke the router's own rules in 30,000
-# places), so it runs in a session of its own, which saves nothing but the
-# parasitics and the timing status of the block it read.
-if {$step eq "extract"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
-  report_corners eco_extract
-  report_clock_pin_slew eco_extract 55
-  set status [open $::env(ECO_STATUS) w]
-  puts $status "setup_ss [worst_slack_ps max ss]"
-  puts $status "hold_ss [worst_slack_ps min ss]"
-  puts $status "hold_ff [worst_slack_ps min ff]"
-  close $status
-  puts "eco: status of $source_odb: [exec cat $::env(ECO_STATUS)]"
-  exit
-}
-
-set round $::env(ECO_ROUND)
-set target $::env(ECO_TARGET)
-foreach corner {ss ff} {
-  read_spef -corner $corner $spef
-}
-report_corners eco_before_$round
-
 # Largest slew at a net's load pins, in ps, over the loaded corners.
 proc net_load_slew {net} {
   set worst 0
@@ -63,6 +34,55 @@ proc net_driver {net} {
   }
   return ""
 }
+
+# Extraction rewrites the wires of the database that it reads (in run
+# route-3 a block saved after it broke the router's own rules in 30,000
+# places), so it runs in a session of its own, which saves nothing but the
+# parasitics and the timing status of the block it read.
+if {$step eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+  report_corners eco_extract
+  report_clock_pin_slew eco_extract 55
+  set status [open $::env(ECO_STATUS) w]
+  puts $status "setup_ss [worst_slack_ps max ss]"
+  puts $status "hold_ss [worst_slack_ps min ss]"
+  puts $status "hold_ff [worst_slack_ps min ff]"
+  # What round 1 would change in the tree: port registers more than 40 ps
+  # from the mean register arrival, and clock nets above 70 ps of sink slew
+  # at SS (the same tests as round 1 below). With timing met and both
+  # counts zero, no round is needed.
+  set mean [mean_clock_arrival clk ss]
+  set ports_off 0
+  foreach name [port_registers] {
+    if {[string match u_ring* $name]} continue
+    if {abs([clock_latency $name/CLK] - $mean) > 40} {
+      incr ports_off
+    }
+  }
+  set slow_clock_nets 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [net_load_slew $net] > 70} {
+      incr slow_clock_nets
+    }
+  }
+  puts $status "port_registers_off $ports_off"
+  puts $status "clock_nets_slow $slow_clock_nets"
+  close $status
+  puts "eco: status of $source_odb: [exec cat $::env(ECO_STATUS)]"
+  exit
+}
+
+set round $::env(ECO_ROUND)
+set target $::env(ECO_TARGET)
+foreach corner {ss ff} {
+  read_spef -corner $corner $spef
+}
+report_corners eco_before_$round
 
 # Clock-pin slew. Each clock net whose worst sink slew at SS on the
 # extracted wires is above the limit gets a stronger driver: a BUFx4 or
@@ -203,6 +223,7 @@ if {$round == 1} {
   puts "eco: $early early and $late late port registers given clock buffers"
 
   clock_slew_repair 70
+
 }
 
 # Repair with wide slew and capacitance margins. New nets have no extracted
