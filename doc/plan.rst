@@ -121,7 +121,18 @@ estimated on M5. The 51 clock gates get subtrees of their own, balanced
 against the register tree. The macros' clock pins are taken off the clock net
 before the tree is built and then hung on the register-tree buffer whose
 arrival is nearest the median register arrival, so that the loop's read and
-write edges line up with the A1 and A2 registers. The targets are an
+write edges line up with the A1 and A2 registers. Each macro gets an LVT
+BUFx12 beside its pins, which drives its two clock pins: with the leaf
+driver's size (BUFx8) the 18 macro clock pins were the block's slowest, 69
+to 72 ps at SS on the global-route estimate. One more BUFx12, at the
+centroid of the nine, drives them, and only its input hangs on the register
+tree: on the net, from the nearest leaf upward, whose arrival brings the
+macros' mean arrival nearest the median flop arrival. A buffer of each macro
+hung on the tree by itself brought a long wire from the macro row onto a
+trunk net, which slowed every flop below it and the macros hung there
+before; in run route-6 the macros ended 30 to 68 ps after the median once
+the port registers were balanced. With the one driver they read 3.6 to
+10.5 ps before it after hanging (run cts-4). The targets are an
 insertion delay of about 370 ps at SS with 40 ps of skew between the 5th and
 95th percentile of the registers, the figures of the first tree (run cts-1),
 and macro clock pins within 30 ps of the register median.
@@ -142,7 +153,12 @@ a leaf whose sinks part along its longer side by a gap of more than 17 um
 (half a column) keeps the group nearest its driver, and each other group
 gets a BUFx4 of its own at its centroid on the leaf net. The long wire then
 ends at one buffer input, whose limit is Liberty's 320 ps, and the clock
-pins see a short net. The nets in the upper half of each tree get the
+pins see a short net. The same split runs on nets that also feed buffers,
+with the driver and every load other than a register held in place and
+clock gates never split: the builder hung the pass-through's
+``entry_valid`` flop, on the west edge, straight on a level-4 trunk net
+whose loads sit 90 to 130 um east (100 ps at SS on the global-route
+estimate, run cts-4). The nets in the upper half of each tree get the
 builder's double-spacing rule.
 
 Port budgets count from the mean register arrival, and sign-off allows a

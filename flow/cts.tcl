@@ -154,6 +154,12 @@ proc hang_buffers {hangs {routed 0}} {
   estimate_clock_wires $routed
 }
 
+# Median register clock arrival of clk at SS, in ps.
+proc median_register_arrival {} {
+  set arrivals [lsort -real [dict values [register_latencies clk ss]]]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
 # Estimate the wires after a change to the tree, on placement or, once the
 # block has a global route, on the routes of the changed nets. The
 # incremental router records the changes made between its start and end.
@@ -178,7 +184,15 @@ proc estimate_clock_wires {routed} {
 # long wire ends at one buffer input and the clock pins see a short net.
 # Feeding the buffer from the net above instead kept the level but put the
 # long wire there: lane 0's A2 net above the leaf rose to 143 ps on
-# placement estimates.
+# placement estimates. The same holds on a net that also feeds buffers: the
+# builder hung the pass-through's entry_valid flop, at the west edge, on a
+# level-4 trunk net whose driver and other loads sit 90 to 130 um east, and
+# its clock pin read 100 ps at SS on the global-route estimate (run cts-4).
+# The driver and every load that is not a register stay as fixed points, and
+# only groups of registers alone are split off. Clock gates stay too: the
+# builder balanced each gated subtree against the rest, and a buffer in
+# front of a gate moves all of its registers (with the gates split as well,
+# from the same chains, the block read 20 ps worse setup before repair).
 proc split_far_sinks {gap} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -187,26 +201,27 @@ proc split_far_sinks {gap} {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
     set sinks {}
-    set leaf 1
+    set fixed {}
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
         continue
       }
-      if {[$master isSequential] || [$master isBlock]} {
+      if {([$master isSequential] || [$master isBlock]) && ![string match ICG* [$master getName]]} {
         lappend sinks $iterm
-      } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
-        set output [[$iterm getInst] findITerm Y]
-        if {[$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
-          set leaf 0
-        }
+      } else {
+        lappend fixed $iterm
       }
     }
-    if {!$leaf || $driver eq "" || ![llength $sinks]} continue
+    if {$driver eq "" || ![llength $sinks]} continue
     if {![regexp {^BUF} [[$driver getMaster] getName]]} continue
     lassign [[$driver findITerm Y] getAvgXY] found dx dy
     set points [list [list $dx $dy ""]]
+    foreach iterm $fixed {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $x $y ""]
+    }
     foreach iterm $sinks {
       lassign [$iterm getAvgXY] found x y
       lappend points [list $x $y $iterm]
@@ -249,56 +264,115 @@ proc split_far_sinks {gap} {
 }
 split_far_sinks 17
 
-# Give each register file a clock buffer of its own beside its pins. Its
-# input goes to the nearest register leaf's driving net or to one up to
-# three levels above it, whichever brings the macro's clock closest to the
-# median arrival at the flops. The nearest free leaves lie far from the
-# macro row, so taking the leaf's own level clocked the macros about 80 ps
-# late at SS, and hanging the pins on a leaf overloaded it. The macros are
-# hung one at a time: their candidates are shared high-level nets, and
-# trying them all together on the register tree's root delayed every flop.
+# Give each register file an LVT BUFx12 of its own beside its pins, which
+# drives its two clock pins: with the leaf driver's size (BUFx8) the 18
+# macro clock pins were the block's slowest, 69 to 72 ps at SS on the
+# global-route estimate (runs route-4, cts-3). One more BUFx12 at the
+# centroid of those buffers drives them all, and only its input hangs on the
+# register tree, on the net whose arrival brings the macros' mean closest
+# to the median flop arrival. Each macro buffer hung on a trunk net of its
+# own brought a long wire onto that trunk, which slowed every flop below it
+# and the macros already hung there: hung one at a time, with a whole-block
+# estimate and timing update for each of four candidates, the macros took
+# 33 of the tree stage's 73 minutes in run route-6 and ended 30 to 68 ps
+# after the median register arrival once the port registers were balanced;
+# hung together, a round of candidates at a time, they ended 24 to 38 ps
+# early or 32 to 51 ps late (run cts-4).
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-set arrivals [lsort -real [dict values [register_latencies clk ss]]]
-set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
-puts "cts: median register clock arrival [format %.1f $target] ps"
+puts "cts: median register clock arrival [format %.1f [median_register_arrival]] ps before the macros"
 
 set macro_nets {}
 foreach {iterm name} $macro_clocks {
   dict lappend macro_nets [[$iterm getInst] getName] $iterm $name
 }
+set macro_hangs {}
 foreach macro [dict keys $macro_nets] {
   set pins {}
   foreach {iterm name} [dict get $macro_nets $macro] {
     lappend pins $iterm
   }
   lassign [[lindex $pins 0] getAvgXY] found x y
-  set leaf_driver NULL
-  set best_distance inf
-  foreach leaf [leaf_nets [$block findNet $name]] {
-    foreach driver [$leaf getITerms] {
-      if {![$driver isOutputSignal]} continue
-      if {![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
-      lassign [$driver getAvgXY] found dx dy
-      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-      if {$distance < $best_distance} {
-        set leaf_driver [$driver getInst]
-        set best_distance $distance
-      }
+  set buffer [new_clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_macro $pins $x $y]
+  lappend macro_hangs [list $buffer $macro/rclk]
+}
+
+# One BUFx12 at the centroid of the macro buffers drives all of them, and
+# only its input hangs on the register tree, so the tree's nets carry one
+# more load and one wire instead of nine. Its input tries the nets from the
+# nearest leaf driver's input upward, one at a time, until the macros read
+# early, and takes the one whose mean macro arrival comes nearest the median
+# register arrival.
+set cx 0
+set cy 0
+set macro_inputs {}
+set macro_pins {}
+foreach hang $macro_hangs {
+  lassign $hang buffer pin
+  lassign [[$buffer findITerm Y] getAvgXY] found x y
+  set cx [expr {$cx + $x}]
+  set cy [expr {$cy + $y}]
+  lappend macro_inputs [$buffer findITerm A]
+  lappend macro_pins $pin
+}
+set cx [expr {$cx / [llength $macro_hangs]}]
+set cy [expr {$cy / [llength $macro_hangs]}]
+set macro_root [new_clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] clkbuf_macro_root $macro_inputs $cx $cy]
+set leaf_driver NULL
+set best_distance inf
+foreach leaf [leaf_nets [$block findNet [lindex $macro_clocks 1]]] {
+  foreach driver [$leaf getITerms] {
+    if {![$driver isOutputSignal]} continue
+    if {![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found dx dy
+    set distance [expr {abs($dx - $cx) + abs($dy - $cy)}]
+    if {$distance < $best_distance} {
+      set leaf_driver [$driver getInst]
+      set best_distance $distance
     }
   }
-  if {$leaf_driver ne "NULL"} {
-    set master [$leaf_driver getMaster]
-    set candidates [candidate_nets $leaf_driver]
-  } else {
-    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-    set candidates [list [$block findNet $name]]
-  }
-  set buffer [new_clock_buffer $master clkbuf_macro $pins $x $y]
-  hang_buffers [list [list $buffer $macro/rclk $target $candidates]]
 }
+set candidates {}
+set driver $leaf_driver
+while {$driver ne "NULL"} {
+  set net [[$driver findITerm A] getNet]
+  lappend candidates $net
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set driver [$iterm getInst]
+    }
+  }
+}
+set best_net NULL
+set best_error inf
+foreach net $candidates {
+  [$macro_root findITerm A] connect $net
+  estimate_parasitics -placement
+  set median [median_register_arrival]
+  set sum 0
+  foreach pin $macro_pins {
+    set sum [expr {$sum + [clock_latency $pin]}]
+  }
+  set mean [expr {$sum / [llength $macro_pins]}]
+  puts [format "cts: macro driver on %s: mean macro arrival %.1f ps, median register arrival %.1f ps" [$net getName] $mean $median]
+  if {abs($mean - $median) < $best_error} {
+    set best_error [expr {abs($mean - $median)}]
+    set best_net $net
+  }
+  [$macro_root findITerm A] disconnect
+  # Each net up clocks the macros earlier, so none above this one can come
+  # closer once the macros read early.
+  if {$mean < $median} break
+}
+[$macro_root findITerm A] connect $best_net
 estimate_parasitics -placement
+set median [median_register_arrival]
+foreach pin $macro_pins {
+  puts [format "cts: %s at %.1f ps from the macro driver on %s, median register arrival %.1f ps" $pin \
+    [clock_latency $pin] [$best_net getName] $median]
+}
 
 # Legalize the tree and macro buffers, then route the block globally, so
 # that the port registers are balanced on routed clock wires. On placement
