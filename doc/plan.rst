@@ -211,9 +211,14 @@ the endpoints that the estimate put within 30 or 40 ps of a miss:
      - -9.8 ps
      - -0.4 ps
 
-The tree stage repairs hold to 15 ps and the global-route stage to 20 ps,
-each just above the 1st percentile of its shift. The few endpoints beyond
-it are left to the ECO round, which repairs on the extraction. Repair skips
+The tree stage repairs hold to 15 ps, just above the 1st percentile of its
+shift. The global-route stage repaired hold to 20 ps in route-5 and route-6,
+but repair on global-route parasitics reroutes every net it changes as it
+goes, and in route-6 that margin cost about an hour of a 105-minute stage
+(35 minutes of hold repair, 28 of routing the moved cells again). It now
+repairs only the misses that its estimate shows, and the margin for the
+shift to the extracted block is the ECO round's, which repairs hold on the
+extraction. Repair skips
 a driver whose other loads lack setup slack, as at a flop's QN that feeds its
 own logic and the next flop's scan input, so every endpoint that still misses
 hold after the first pass gets an HB4xp67 in front of it, and repair runs

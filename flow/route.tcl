@@ -33,15 +33,19 @@ if {$step eq "global"} {
 
   estimate_parasitics -global_routing
   global_route -start_incremental
-  # Setup is repaired to 15 ps and hold to 20 ps, and hold repair keeps
-  # 20 ps of setup slack on the paths that it lengthens, for what detailed
-  # routing takes: from the global route to the extracted block, 1% of
-  # route-4's endpoints near a hold miss at FF lost 17.3 ps or more.
+  # Setup is repaired to 15 ps. Hold is repaired only where the estimate
+  # misses it, keeping 20 ps of setup slack on the paths that it lengthens:
+  # the margin for what detailed routing takes is left to the ECO round,
+  # which repairs hold on the extracted block and times the new nets on
+  # placement estimates. Repair on global-route parasitics reroutes each
+  # changed net as it goes: at a hold margin of 20 ps, run route-6 spent
+  # 35 minutes in hold repair and 28 more routing the moved cells again,
+  # an hour of its 105-minute stage.
   repair_timing -setup -setup_margin 15 -skip_last_gasp
   free_hold_cells
-  repair_timing -hold -hold_margin 20 -setup_margin 20
+  repair_timing -hold -hold_margin 0 -setup_margin 20
   pad_hold_endpoints grt 0 80 HB4xp67_ASAP7_75t_L
-  repair_timing -hold -hold_margin 20 -setup_margin 20
+  repair_timing -hold -hold_margin 0 -setup_margin 20
   detailed_placement
   global_route -end_incremental \
     -congestion_report_file $flow_build/reports/5_1_congestion_timing.rpt
