@@ -79,12 +79,13 @@ proc leaf_nets {net} {
 }
 
 # Candidate nets for a hung clock buffer: the net that a leaf driver takes
-# its input from and up to three nets above it, through tree buffers only,
-# so that every candidate lies behind the same clock gate as the leaf.
-proc candidate_nets {leaf_driver} {
+# its input from and up to `most - 1` nets above it (three by default),
+# through tree buffers only, so that every candidate lies behind the same
+# clock gate as the leaf.
+proc candidate_nets {leaf_driver {most 4}} {
   set candidates {}
   set driver $leaf_driver
-  while {[llength $candidates] < 4 && $driver ne "NULL"} {
+  while {[llength $candidates] < $most && $driver ne "NULL"} {
     set net [[$driver findITerm A] getNet]
     lappend candidates $net
     set driver NULL
@@ -333,18 +334,7 @@ foreach leaf [leaf_nets [$block findNet [lindex $macro_clocks 1]]] {
     }
   }
 }
-set candidates {}
-set driver $leaf_driver
-while {$driver ne "NULL"} {
-  set net [[$driver findITerm A] getNet]
-  lappend candidates $net
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
-      set driver [$iterm getInst]
-    }
-  }
-}
+set candidates [candidate_nets $leaf_driver 1000]
 set best_net NULL
 set best_error inf
 foreach net $candidates {

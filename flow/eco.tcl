@@ -138,6 +138,31 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_pins $net]
 }
 
+# A net whose pins change keeps the extracted parasitics of its old wire,
+# and a new net has none. When repair buffered the far loads of
+# u_split.output_slot[2] QN off its net, the net kept its 17.2 fF of
+# extracted load and the round's repairs ended with every hold check above
+# 10 ps; routed, the net held 1.1 fF, QN switched 29 ps sooner, and its scan
+# hop read -14.9 ps at FF, against +29.1 ps before the round (run eco-1).
+# Each net whose pins differ from the routed block's, and each new one,
+# gets a placement estimate of its wires instead.
+proc estimate_changed_nets {nets_before} {
+  set block [ord::get_db_block]
+  set estimated 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} continue
+    set sta_net [sta::find_net $name]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      error "eco: net $name has changed pins but timing does not know it"
+    }
+    est::estimate_parasitic_net $sta_net
+    incr estimated
+  }
+  puts "eco: $estimated nets with changed pins given a placement estimate of their wires"
+}
+
 # Start the incremental global route before any edit, so that it records
 # every net that the edits touch.
 remove_fillers
@@ -224,16 +249,21 @@ if {$round == 1} {
 
   clock_slew_repair 70
 
+  estimate_changed_nets $nets_before
+  report_corners eco_tree_$round
 }
 
-# Repair with wide slew and capacitance margins. New nets have no extracted
-# parasitics, so repair sees them without wires. Hold repair keeps setup
-# slack on the paths that it lengthens.
+# Repair with wide slew and capacitance margins. Hold repair keeps setup
+# slack on the paths that it lengthens. The nets that each step changed get
+# a placement estimate before hold is judged again.
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 10 -skip_last_gasp
+estimate_changed_nets $nets_before
 free_hold_cells
 repair_timing -hold -hold_margin 10 -setup_margin 10
+estimate_changed_nets $nets_before
 pad_hold_endpoints eco_$round 0 60 HB4xp67_ASAP7_75t_L
+estimate_changed_nets $nets_before
 repair_timing -hold -hold_margin 10 -setup_margin 10
 report_corners eco_repaired_$round
 
@@ -269,24 +299,32 @@ foreach inst [$block getInsts] {
   lappend changed $inst
 }
 
-# A cell's pin access depends on the cells that abut it, so the router
-# recomputes it for an untouched cell beside a changed one and then stops
+# A cell's pin access depends on the cells around it, so the router
+# recomputes it for an untouched cell near a changed one and then stops
 # with DRT-1231 where the cell's old wire no longer reaches a valid access
-# point (route-4's round 2, at u_ring.u_node.reload_seen SI). The nets of
-# every cell within 1 um of a changed cell in the same row are routed again
-# too.
+# point (route-4's round 2, at u_ring.u_node.reload_seen SI, beside a
+# changed cell in its row; a round on route-4's block with same-row
+# neighbours only, run eco-1, at a flop's SE pin). The nets of
+# every cell within 1 um of a changed cell, in its row and in the rows
+# above and below it, are routed again too.
 set reach [expr {[$block getDbUnitsPerMicron] * 1}]
-set neighbours 0
-foreach inst $changed {
+proc cells_around {rows inst reach} {
   set box [$inst getBBox]
-  set cells [list $inst]
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry x_min x_max other
-    if {$x_max >= [$box xMin] - $reach && $x_min <= [$box xMax] + $reach && $other ne $inst} {
-      lappend cells $other
-      incr neighbours
+  set found {}
+  set height [expr {[$box yMax] - [$box yMin]}]
+  foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
+    if {![dict exists $rows $y]} continue
+    foreach entry [dict get $rows $y] {
+      lassign $entry x_min x_max other
+      if {$x_max >= [$box xMin] - $reach && $x_min <= [$box xMax] + $reach && $other ne $inst} {
+        lappend found $other
+      }
     }
   }
+  return $found
+}
+proc touch_cell_nets {cells touched_var} {
+  upvar 1 $touched_var touched
   foreach cell $cells {
     foreach iterm [$cell getITerms] {
       set net [$iterm getNet]
@@ -294,6 +332,12 @@ foreach inst $changed {
       dict set touched [$net getName] 1
     }
   }
+}
+set neighbours 0
+foreach inst $changed {
+  set cells [cells_around $rows $inst $reach]
+  incr neighbours [llength $cells]
+  touch_cell_nets [concat [list $inst] $cells] touched
 }
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -317,10 +361,38 @@ puts "eco: round $round, [llength $changed] cells added, resized or moved, $neig
 # route the touched nets
 global_route -end_incremental \
   -congestion_report_file $flow_build/reports/7_eco_${round}_congestion.rpt
-detailed_route \
-  -output_drc $flow_build/reports/7_eco_${round}_drc.rpt \
-  -save_guide_updates \
-  -verbose 1
+# Should the router still stop with DRT-1231 at a pin, the wires of that
+# cell's nets and of the cells around it are taken off and it runs again,
+# twice at the most.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $flow_build/reports/7_eco_${round}_drc.rpt \
+      -save_guide_updates \
+      -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt > 2 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $output -> name]} {
+    error $message
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: DRT-1231 at $name, which is not in the block"
+  }
+  set again {}
+  touch_cell_nets [concat [list $inst] [cells_around $rows $inst [expr {3 * $reach}]]] again
+  set taken 0
+  foreach net_name [dict keys $again] {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr taken
+    }
+  }
+  puts "eco: DRT-1231 at $name, $taken more wires taken off around it, routing again"
+}
 set antennas [check_antennas -report_file $flow_build/reports/7_eco_${round}_antennas.rpt]
 puts "eco: $antennas antenna violations"
 

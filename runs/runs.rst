@@ -137,6 +137,36 @@ are at SS (0.63 V, 100 C) with the ``func`` constraints at 1.176 ns.
      - 0 router violations; sign-off's routing, DRC and LVS pass
      - 13,375 um2 of cells
      - ``route-5.rst``
+   * - route-6
+     - 0bb1420
+     - whole run from an empty build; detailed route killed (out of memory)
+     - -13.6 (global-route estimate)
+     - -24.8
+     - +16.1 (global-route estimate)
+     - 0
+     - not routed
+     - n/a
+     - ``route-6.rst``
+   * - cts-4
+     - 7628ea2 (C5), from route-6's chains
+     - tree stage, estimates only
+     - -69.6 (placement estimate, before the tree stage's repair)
+     - -10,470
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``cts-4.rst``
+   * - eco-1
+     - working copies of ``flow/eco.tcl`` (E1b, E1c)
+     - ECO round 1 on route-4's routed block
+     - +9.8 (E1b, extracted)
+     - n/a
+     - -14.9 FF (E1b, one scan hop)
+     - n/a
+     - 0 router violations
+     - n/a
+     - ``eco-1.rst``
 
 lanes-1 is ``make lanes`` (``tb/run_lanes.sh``), which builds the bench
 against copies of the top with ``PROBE_LANES`` set to 2 and 3. Both runs
