@@ -410,7 +410,17 @@ stronger driver (a BUFx4 or BUFx8 becomes a BUFx12, a BUFx12 its SLVT
 twin). Every round then repairs slew and capacitance with 30% margins,
 setup to +10 ps and hold to +10 ps, keeping 10 ps of setup slack on the
 paths that hold repair lengthens. Later rounds leave the tree alone, so
-that each repairs what the round before it measured.
+that each repairs what the round before it measured. The first round is
+skipped when the extracted routed block meets timing and has no port
+register more than 40 ps off and no clock net over 70 ps.
+
+A net whose pins change keeps the parasitics of its old extracted wire,
+and a new net has none. In run eco-1 the setup repair buffered the far
+loads of ``u_split.output_slot[2]`` QN off its net, hold repair still saw
+the net's 17.2 fF, and the routed net held 1.1 fF: its scan hop went from
++29.1 ps to -14.9 ps at FF. Every net whose pins differ from the routed
+block's therefore gets a placement estimate of its wires after the tree
+edits, after setup repair and after each hold step.
 
 The new and resized cells are legalized with every other cell held, and
 only the nets that the edits touched are routed again: every net of a new,
@@ -422,8 +432,11 @@ router stopped, so route-3 and route-4 routed the whole block again and
 moved hold by 24 ps on one scan hop. The router also recomputes the pin
 access of an untouched cell that abuts a changed one, and it stopped with
 DRT-1231 where such a cell's old wire no longer met a valid access point,
-so the nets of every cell within 1 um of a changed cell in its row are
-routed again too.
+so the nets of every cell within 1 um of a changed cell, in its row and in
+the rows above and below, are routed again too (with the row alone, run
+eco-1 stopped at a flop's SE pin in the next row). A DRT-1231 that still
+occurs takes the wires of that cell's nets and of the cells within 3 um off
+and runs the router again, twice at the most.
 
 The rounds end when the extracted block meets setup at SS and hold at SS
 and FF, or after three. The stage then fills the block, writes the GDS and

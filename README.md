@@ -43,8 +43,17 @@ setup stays positive, and sign-off ended SIGNOFF FAIL with 25 checks passed
 and clock checks failing on route-4's tree (66.0 ps of port skew at SS on one
 register, limit 58.8; 72.7 ps of clock-pin slew at TT on lane 0's seven far
 A2 flops, limit 60). The tree of commit e00a130 answers both on estimates
-(run cts-3) and has not been routed yet. Each miss is listed in
-`signoff/pending`. The figures below come from the runs named in the last
+(run cts-3) and has not been routed yet: the next whole run, `make signoff`
+from a clean clone of 0bb1420 beside the checkout (run route-6,
+`runs/route-6.rst`), reached detailed routing, where the machine's
+out-of-memory killer stopped the router while other runs shared the
+machine, so sign-off did not run. Its tree and global-route stages led to
+the tree of commit 7628ea2 (the register files on one clock driver, 5.7 to
+12.2 ps from the median register arrival instead of 30 to 68 ps after it,
+and no clock pin over 55 ps on estimates; run cts-4) and to ECO rounds that
+route again the nets of the rows around each change and time the nets that
+their repairs change (run eco-1). Neither has been through a whole run.
+Each miss is listed in `signoff/pending`. The figures below come from the runs named in the last
 column, which `runs/runs.rst` lists with their commits.
 
 | Target | Specification | Measured | Run |
@@ -114,9 +123,11 @@ which it does not read. A stage runs again only when the content
 of its inputs changes. Outputs go to `build/`, which you can make a link to
 a folder of your choice. From an empty build the flow took about 4 h 10 min
 to the ECO database on 15 cores, with other sessions beside it for part of
-the time, and the views and the sign-off run about an hour more (route-4);
-most of it is the clock tree, global routing, the detailed route and the
-ECO round.
+the time, and the views and the sign-off run about an hour more (route-4).
+In route-6 the tree took 73 minutes and global routing 105; the changes
+that followed it (runs route-6, cts-4) take an estimated hour and a half off
+a whole run, which stays at about five hours. The detailed router needs
+about 30 GB: run nothing of that size beside it on a 47 GB machine.
 
 ## Tools
 
