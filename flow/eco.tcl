@@ -160,6 +160,13 @@ proc estimate_changed_nets {nets_before} {
     est::estimate_parasitic_net $sta_net
     incr estimated
   }
+  # A new estimate of a net does not by itself make timing compute the
+  # delays through it again: in a test on route-4's block the hop's hold
+  # slack stayed at 27.87 ps after the estimate and read 23.36 ps once the
+  # delays were computed again.
+  if {$estimated} {
+    sta::delays_invalid
+  }
   puts "eco: $estimated nets with changed pins given a placement estimate of their wires"
 }
 
