@@ -91,4 +91,29 @@ hop lost 44 ps. The estimate of changed nets had run only once, before the
 repairs. The round now estimates every net whose pins differ from the
 routed block's again after setup repair and after each hold step.
 
-E1c: the same inputs with that script; see below.
+E1c: the same inputs with that script. It estimated 38 nets after the tree
+edits, 206 after setup repair and 303 after each hold step, and still
+changed the same 213 cells, routed the same 4,715 nets with the same
+7,967 violations in the first pass, and read the same -14.9 ps at FF once
+extracted. ``est::estimate_parasitic_net`` replaces a net's parasitics but
+does not make timing compute the delays through it again: on route-4's
+block, with the far load of that QN buffered off by hand, the hop's hold
+slack stayed at 27.87 ps after the estimate and read 23.36 ps after
+``sta::delays_invalid``. The estimates are now followed by a new delay
+calculation.
+
+E1d: the same inputs with that script (commit 8aee785). With the delays
+computed again, its repairs changed 211 cells, took 2,500 neighbours and
+routed 4,643 nets again. The router's second pass left 535 violations and
+then stopped with DRT-1231 at another flop's scan-enable pin:
+
+::
+
+   [ERROR DRT-1231] Pin u_accum.u_collect.complete_q\[37\]$_SDFF_PN0_/SE does not have access point
+   eco: DRT-1231 at u_accum.u_collect.complete_q\[37\]$_SDFF_PN0_, 74 more wires taken off around it, routing again
+
+The retry ran in the same session. Both DRT-1231 stops of eco-1 were at
+SE pins, which hang on the scan-enable distribution nets, and a neighbour's
+nets are taken off with all their pins; whether those large nets are the
+cause has not been checked. E1d's end, and its extracted hold, are not in this record:
+the session ended its runs before them.

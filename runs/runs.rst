@@ -158,7 +158,7 @@ are at SS (0.63 V, 100 C) with the ``func`` constraints at 1.176 ns.
      - n/a
      - ``cts-4.rst``
    * - eco-1
-     - working copies of ``flow/eco.tcl`` (E1b, E1c)
+     - working copies of ``flow/eco.tcl`` (E1b, E1c), 8aee785 (E1d)
      - ECO round 1 on route-4's routed block
      - +9.8 (E1b, extracted)
      - n/a
