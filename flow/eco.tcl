@@ -256,14 +256,20 @@ if {$round == 1} {
 
   clock_slew_repair 70
 
-  estimate_changed_nets $nets_before
   report_corners eco_tree_$round
 }
 
 # Repair with wide slew and capacitance margins. Hold repair keeps setup
 # slack on the paths that it lengthens. The nets that each step changed get
 # a placement estimate before hold is judged again.
+# est::estimate_parasitic_net crashes (signal 11 in
+# computeAverageCutResistance) when it runs before any repair in the
+# session: run route-7's round 1 stopped so after moving two port
+# registers, and a test on the same block estimated nets cleanly once
+# repair_design had run. The nets that the tree edits changed are therefore
+# estimated after repair_design, together with the nets that it changes.
 repair_design -slew_margin 30 -cap_margin 30
+estimate_changed_nets $nets_before
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 estimate_changed_nets $nets_before
 free_hold_cells
