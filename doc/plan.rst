@@ -412,7 +412,9 @@ setup to +10 ps and hold to +10 ps, keeping 10 ps of setup slack on the
 paths that hold repair lengthens. Later rounds leave the tree alone, so
 that each repairs what the round before it measured. The first round is
 skipped when the extracted routed block meets timing and has no port
-register more than 40 ps off and no clock net over 70 ps.
+register more than 40 ps off and no clock net over 70 ps whose driver
+round 1 could make stronger (a clock port's own net, or a net already
+driven by an SLVT BUFx12, does not count).
 
 A net whose pins change keeps the parasitics of its old extracted wire,
 and a new net has none. In run eco-1 the setup repair buffered the far

@@ -35,6 +35,23 @@ proc net_driver {net} {
   return ""
 }
 
+# The stronger master that round 1 gives a clock net's driver: a BUFx4 or
+# BUFx8 becomes a BUFx12, and a BUFx12 its SLVT twin, which has the same
+# layout. Empty for a net driven by a port or by any other cell.
+proc stronger_clock_driver {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return ""
+  }
+  set master [[$driver getMaster] getName]
+  if {[regexp {^BUFx(4|8)_ASAP7_75t_L$} $master]} {
+    return BUFx12_ASAP7_75t_L
+  } elseif {$master eq "BUFx12_ASAP7_75t_L"} {
+    return BUFx12_ASAP7_75t_SL
+  }
+  return ""
+}
+
 # Extraction rewrites the wires of the database that it reads (in run
 # route-3 a block saved after it broke the router's own rules in 30,000
 # places), so it runs in a session of its own, which saves nothing but the
@@ -64,9 +81,14 @@ if {$step eq "extract"} {
       incr ports_off
     }
   }
+  # Only nets whose driver round 1 can make stronger count: in run route-7
+  # the clock ports' own nets (clk at 90.8 ps, ring_clk at 89.3 ps, set by
+  # the constraints' input transition) and SLVT BUFx12 drivers would have
+  # forced a round on every block.
   set slow_clock_nets 0
   foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [net_load_slew $net] > 70} {
+    if {[$net getSigType] eq "CLOCK" && [net_load_slew $net] > 70
+        && [stronger_clock_driver $net] ne ""} {
       incr slow_clock_nets
     }
   }
@@ -99,12 +121,7 @@ proc clock_slew_repair {limit} {
     if {$worst <= $limit} continue
     set driver [net_driver $net]
     set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
-    set new ""
-    if {[regexp {^BUFx(4|8)_ASAP7_75t_L$} $master]} {
-      set new BUFx12_ASAP7_75t_L
-    } elseif {$master eq "BUFx12_ASAP7_75t_L"} {
-      set new BUFx12_ASAP7_75t_SL
-    }
+    set new [stronger_clock_driver $net]
     if {$new eq ""} {
       puts "eco: clock net [$net getName] at [format %.1f $worst] ps, driver $master left as it is"
       incr left
