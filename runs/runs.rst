@@ -167,6 +167,17 @@ are at SS (0.63 V, 100 C) with the ``func`` constraints at 1.176 ns.
      - 0 router violations
      - n/a
      - ``eco-1.rst``
+   * - route-7
+     - 5dc569c, ECO stage 0d1f917
+     - whole run from an empty build to the ECO round; stopped in the
+       round's router retry after DRT-1231
+     - +12.9 (extracted routed block, before the ECO)
+     - 0.0
+     - -1.4 FF, +15.0 SS (extracted, before the ECO)
+     - 0
+     - 0 router violations before the ECO
+     - n/a
+     - ``route-7.rst``
 
 lanes-1 is ``make lanes`` (``tb/run_lanes.sh``), which builds the bench
 against copies of the top with ``PROBE_LANES`` set to 2 and 3. Both runs

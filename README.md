@@ -12,7 +12,10 @@ flat on ASAP7 at 850 MHz (SS, 0.63 V, 100 C, hold at FF), with nine
 
 ![Routed layout](doc/images/aniso_routed.png)
 
-The picture shows the routed block after the ECO rounds (run route-5): the
+The picture shows the routed, filled block of run route-7 before its ECO
+round (`flow/image.tcl` on its `6_final.odb`, reduced as `make
+doc/images/aniso_routed.png` does; `make signoff` draws it from the ECO
+database): the
 eight bank macros in the macro row at the south with their lane channels, the
 tag macro in the north band, the request and result pins on the north edge,
 the probe and return pins on the south edge, and the pass-through and ring
@@ -52,7 +55,17 @@ the tree of commit 7628ea2 (the register files on one clock driver, 5.7 to
 12.2 ps from the median register arrival instead of 30 to 68 ps after it,
 and no clock pin over 55 ps on estimates; run cts-4) and to ECO rounds that
 route again the nets of the rows around each change and time the nets that
-their repairs change (run eco-1). Neither has been through a whole run.
+their repairs change (run eco-1). The next whole run, `make -k -j 2
+signoff` from a clean clone of 5dc569c beside the checkout (run route-7,
+`runs/route-7.rst`), routed that tree clean: on its extraction before any
+ECO round, setup was +12.9 ps at SS, hold +15.0 ps at SS and -1.4 ps at FF
+on one register, and no clock pin was over 55 ps of slew at SS (worst
+51.7 ps). Its ECO round first stopped on a crash of OpenROAD's net
+estimate (fixed in 0d1f917), then in the router with DRT-1231 on a pin
+that the round had not touched, and the run was stopped in the router's
+retry, so the ECO database, the views and the full sign-off run were not
+made. Its detailed router took 111 minutes and 30.9 GB, against 40 minutes
+and 16 GB in route-4 with the same violation counts pass by pass.
 Each miss is listed in `signoff/pending`. The figures below come from the runs named in the last
 column, which `runs/runs.rst` lists with their commits.
 
@@ -107,7 +120,7 @@ clean checkout. Other targets:
 | `make flow` | The flow through placement with its reports and the cell counts at 2, 3 and 4 lanes |
 | `make chains`, `make scan-sim` | Stitches the scan chains, then shifts a pattern through every chain |
 | `make cts`, `grt`, `route`, `final` | Clock tree, global and detailed routing, fill and GDS (`flow/backend.mk`) |
-| `make eco` | The ECO rounds on the routed block, each on its own extraction, with fill and GDS, then timing in both modes at SS, TT and FF; fails on a setup or hold miss. No round runs when the extracted routed block meets timing and has no port register more than 40 ps from the mean arrival and no clock net above 70 ps of sink slew at SS |
+| `make eco` | The ECO rounds on the routed block, each on its own extraction, with fill and GDS, then timing in both modes at SS, TT and FF; fails on a setup or hold miss. No round runs when the extracted routed block meets timing and has no port register more than 40 ps from the mean arrival and no clock net above 70 ps of sink slew at SS whose driver the round could make stronger |
 | `make eco-status` | Feeds the ECO's status checks good and spoiled status files |
 | `make views` | LEF, netlist, SPEF, Liberty at SS and at FF and an SDC for each mode, each corner and mode in a session of its own, in `build/flow/views/` |
 | `make accept-views` | Uses the views as the top owner does, in fresh sessions without the database, and shows each check failing once on a spoiled view (`scripts/accept_views.sh`) |
@@ -124,10 +137,12 @@ of its inputs changes. Outputs go to `build/`, which you can make a link to
 a folder of your choice. From an empty build the flow took about 4 h 10 min
 to the ECO database on 15 cores, with other sessions beside it for part of
 the time, and the views and the sign-off run about an hour more (route-4).
-In route-6 the tree took 73 minutes and global routing 105; the changes
-that followed it (runs route-6, cts-4) take an estimated hour and a half off
-a whole run, which stays at about five hours. The detailed router needs
-about 30 GB: run nothing of that size beside it on a 47 GB machine.
+In route-7 the tree took 45 minutes (73 in route-6), global routing 35
+(105 in route-6) and detailed routing 123 (49 in route-4): about 4 h 10 min
+from an empty build to the routed block, before an ECO round of about an
+hour and the sign-off run of about an hour, so a whole run does not yet fit
+in a working session. The detailed router needs about 31 GB: run nothing
+of that size beside it on a 47 GB machine.
 
 ## Tools
 
@@ -154,8 +169,19 @@ signoff/aniso.toml` counts as signed off.
 
 ## Open items
 
-- No whole run from an empty build has used the tree and ECO of commit
-  e00a130 yet, so the two clock misses of route-5 stand: port skew at
+- No whole run has reached sign-off since route-4. Route-7 routed the tree
+  of 7628ea2 clean and stopped in its ECO round (`runs/route-7.rst`).
+- The ECO round's router still stops with DRT-1231 on pins that the round
+  did not touch (an SE pin twice in run eco-1, lane 1's `sum_q[6]` D in
+  route-7), after its rows around each change are taken off. Each retry
+  runs the router's whole-block pin access and first pass again.
+- Detailed routing took 111 minutes at 30.9 GB in route-7 against 40
+  minutes at 16 GB in route-4, with the same violation counts pass by
+  pass. The tree has been built with `-apply_ndr half` since e00a130, and
+  route-7's block carries 54 non-default rules on 114 clock nets; whether
+  they cost the time and memory has not been tested.
+- The two clock misses of route-5 stand until a sign-off run on a routed
+  block of the new tree: port skew at
   `u_accum.g_lane[2].u_lane.u_flags.slot_done[85]`, the last flop of chain
   5, which drives `scan_out[5]` (no input port reaches it), and clock-pin
   slew at lane 0's four far `a2_slot_q` flops on a leaf with 77 um of wire.
@@ -164,12 +190,13 @@ signoff/aniso.toml` counts as signed off.
   gives far sinks a buffer of their own (run cts-3).
 - The trunk net `clknet_1_1_0_clk_regs`, which feeds the nine macro clock
   buffers and some port-register buffers, reads 247 ps of slew at SS on
-  route-4's extraction. Sign-off holds only clock pins to 60 ps, and the
+  route-4's extraction and 119.0 ps on route-7's (below the nine macro
+  drivers since 7628ea2), and `clknet_1_0_0_clk` 125.7 ps on route-7's. Sign-off holds only clock pins to 60 ps, and the
   macro pins behind it pass after the ECO round's BUFx12, but the net makes
   the macros' arrival sensitive to the routed wire.
-- Each ECO round spends 11 to 17 minutes in the router's pin access of the
-  whole block and about 10 minutes in its first pass, however few nets
-  changed (route-5).
+- Each ECO round spends 10 to 17 minutes in the router's pin access of the
+  whole block and 10 to 24 minutes in each of its first passes, however few
+  nets changed (route-5, route-7).
 - In shift mode OpenSTA passes no clock through a clock gate whose SE pin
   is held at 1, so the ECO stage's own check and the views' acceptance do
   not time the registers behind the gates in that mode (11,936 endpoints);
