@@ -159,7 +159,17 @@ clock gates never split: the builder hung the pass-through's
 ``entry_valid`` flop, on the west edge, straight on a level-4 trunk net
 whose loads sit 90 to 130 um east (100 ps at SS on the global-route
 estimate, run cts-4). The nets in the upper half of each tree get the
-builder's double-spacing rule.
+builder's double-spacing rule. The builder writes one such rule for each
+tree it builds (54 in run route-7, on 114 trunk nets), each with a layer
+rule for every routing layer of the technology, the Pad layer above M9
+too, where double spacing is 4 um. With those rules in the block the
+detailed router took 111 minutes and 31 GB (route-7), against 49 minutes
+and 16 GB before them (route-4). After the build the trunk nets share one
+rule and each rule's Pad layer gets the layer's own width and spacing. On
+route-7's global-route database at four threads (run ndr-1), that made the
+router's first pass use the memory of route-4's (11 GB at 40%, against
+20 GB at 30% with the nets' rules cleared and the 54 rules left in the
+block).
 
 Port budgets count from the mean register arrival, and sign-off allows a
 register on a port path 5% of the period (58.8 ps) from that mean at every
@@ -215,10 +225,14 @@ The tree stage repairs hold to 15 ps, just above the 1st percentile of its
 shift. The global-route stage repaired hold to 20 ps in route-5 and route-6,
 but repair on global-route parasitics reroutes every net it changes as it
 goes, and in route-6 that margin cost about an hour of a 105-minute stage
-(35 minutes of hold repair, 28 of routing the moved cells again). It now
-repairs only the misses that its estimate shows, and the margin for the
-shift to the extracted block is the ECO round's, which repairs hold on the
-extraction. Repair skips
+(35 minutes of hold repair, 28 of routing the moved cells again). Route-7
+repaired only the misses that its estimate showed: its extraction then
+read 11 endpoints under 5 ps at FF and one at -1.4 ps, an input path from
+``ret_valid[1]`` that the estimate had at +2.7 ps, and any miss starts an
+ECO round. The global-route stage therefore repairs hold to 5 ps, which
+also leaves a block inside a flat top the few ps by which hold reads worse
+there. Repair skips
+a driver whose other loadsRepair skips
 a driver whose other loads lack setup slack, as at a flop's QN that feeds its
 own logic and the next flop's scan input, so every endpoint that still misses
 hold after the first pass gets an HB4xp67 in front of it, and repair runs
@@ -411,10 +425,24 @@ twin). Every round then repairs slew and capacitance with 30% margins,
 setup to +10 ps and hold to +10 ps, keeping 10 ps of setup slack on the
 paths that hold repair lengthens. Later rounds leave the tree alone, so
 that each repairs what the round before it measured. The first round is
-skipped when the extracted routed block meets timing and has no port
-register more than 40 ps off and no clock net over 70 ps whose driver
-round 1 could make stronger (a clock port's own net, or a net already
-driven by an SLVT BUFx12, does not count).
+skipped when the extracted routed block meets timing, has no pin over its
+slew or capacitance limit, and has no port register more than 50 ps off.
+The extraction still counts the clock nets over 70 ps whose driver round 1
+could make stronger, but they no longer start a round: sign-off limits the
+slew at clock pins (60 ps at TT) and the libraries' 320 ps elsewhere, and
+on route-7's routed block, with five such trunk nets (up to 125.7 ps on
+``clknet_1_0_0_clk``), its clock checks passed with 32.0 ps of clock-pin
+slew at TT. Strengthening them in the tree stage instead would swap the
+drivers of whole subtrees after the builder balanced them: on placement
+estimates it would have changed 11 BUFx12 drivers, ``clknet_1_0_0_clk``
+among them. Sign-off allows a port register 58.8 ps at each corner, and SS
+gives the largest figure: on route-7's routed block before its round,
+sign-off read 40.5 ps at SS, 32.2 ps at TT and 28.0 ps at FF on lane 3's
+``u_flags.started_q[81]``, and the flow's extraction read the same 40.5 ps
+at SS. So 50 ps leaves 8.8 ps; a round that runs for another reason still
+moves every port register more than 40 ps off. In route-7 that register
+and one at 40.0 ps started the round, and its output-buffer slew of
+321.1 ps (limit 320) was not among the round's tests.
 
 A net whose pins change keeps the parasitics of its old extracted wire,
 and a new net has none. In run eco-1 the setup repair buffered the far
@@ -441,6 +469,7 @@ occurs takes the wires of that cell's nets and of the cells within 3 um off
 and runs the router again, twice at the most.
 
 The rounds end when the extracted block meets setup at SS and hold at SS
-and FF, or after three. The stage then fills the block, writes the GDS and
-times the result in both modes at SS, TT and FF, and fails on any setup or
-hold miss.
+and FF with no slew or capacitance violation, or after three. The stage
+then fills the block, writes the GDS and times the result in both modes at
+SS, TT and FF, and fails on any setup or hold miss or any slew or
+capacitance violation.

@@ -224,3 +224,73 @@ proc register_latencies {clock {corner ss}} {
   }
   return $found
 }
+
+# Largest slew at a net's load pins, in ps, over the loaded corners.
+proc net_load_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Net driver instance, or an empty string.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The stronger master that round 1 gives a clock net's driver: a BUFx4 or
+# BUFx8 becomes a BUFx12, and a BUFx12 its SLVT twin, which has the same
+# layout. Empty for a net driven by a port or by any other cell.
+proc stronger_clock_driver {net} {
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    return ""
+  }
+  set master [[$driver getMaster] getName]
+  if {[regexp {^BUFx(4|8)_ASAP7_75t_L$} $master]} {
+    return BUFx12_ASAP7_75t_L
+  } elseif {$master eq "BUFx12_ASAP7_75t_L"} {
+    return BUFx12_ASAP7_75t_SL
+  }
+  return ""
+}
+
+# Clock net slew. Each clock net whose worst sink slew at SS is above the
+# limit gets a stronger driver: a BUFx4 or
+# BUFx8 becomes a BUFx12, and a BUFx12 its SLVT twin, which has the same
+# layout. The swap goes through the database, because insert_buffer stops
+# with EST-0104 after a replace_cell in the same session.
+proc clock_slew_repair {stage limit} {
+  set block [ord::get_db_block]
+  set fixed 0
+  set left 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set worst [net_load_slew $net]
+    if {$worst <= $limit} continue
+    set driver [net_driver $net]
+    set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
+    set new [stronger_clock_driver $net]
+    if {$new eq ""} {
+      puts "$stage: clock net [$net getName] at [format %.1f $worst] ps, driver $master left as it is"
+      incr left
+      continue
+    }
+    $driver swapMaster [[ord::get_db] findMaster $new]
+    puts "$stage: clock net [$net getName] at [format %.1f $worst] ps, driver [$driver getName] from $master to $new"
+    incr fixed
+  }
+  puts "$stage: $fixed clock drivers strengthened for sink slew above $limit ps at SS, $left left"
+}

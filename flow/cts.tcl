@@ -48,6 +48,44 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr half
 
+# The builder writes one double-spacing rule for each tree that it builds
+# (54 in run route-7, on 114 trunk nets), each with a layer rule for every
+# routing layer of the technology, the Pad layer above M9 too, where double
+# spacing is 4 um. With those rules in the block the detailed router needed
+# 31 GB and 111 minutes (route-7, against 16 GB and 49 minutes in route-4
+# before the rules). On route-7's global-route database, run ndr-1 gave the
+# trunk nets one rule and set every rule's Pad layer to the layer's own
+# width and spacing, and the router's first pass went at the pace and size
+# of route-4's; clearing the nets' rules while the rules stayed in the
+# block did not. No signal or clock wire runs above M7.
+proc merge_clock_rules {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set pad [$tech findLayer Pad]
+  set rules [$block getNonDefaultRules]
+  if {![llength $rules]} {
+    error "cts: the tree builder wrote no non-default rule"
+  }
+  set kept [lindex $rules 0]
+  foreach rule $rules {
+    if {$pad eq "NULL"} break
+    set layer_rule [$rule getLayerRule $pad]
+    if {$layer_rule ne "NULL"} {
+      $layer_rule setWidth [$pad getWidth]
+      $layer_rule setSpacing [$pad getSpacing]
+    }
+  }
+  set moved 0
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    $net setNonDefaultRule $kept
+    incr moved
+  }
+  puts "cts: $moved clock nets on rule [$kept getName] of [llength $rules], Pad layer at its own spacing in each"
+}
+merge_clock_rules
+
 # Collect the leaf nets below a clock net, following tree buffers but not
 # clock gates. A net that feeds only clock gates sits high in the tree, so
 # only flops make a net a leaf.

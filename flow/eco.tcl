@@ -10,48 +10,6 @@ set spef $::env(ECO_SPEF)
 load_corners $source_odb
 set block [ord::get_db_block]
 
-# Largest slew at a net's load pins, in ps, over the loaded corners.
-proc net_load_slew {net} {
-  set worst 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {$pin eq ""} continue
-    set slew [get_property $pin slew_max]
-    if {$slew > $worst} {
-      set worst $slew
-    }
-  }
-  return $worst
-}
-
-# Net driver instance, or an empty string.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# The stronger master that round 1 gives a clock net's driver: a BUFx4 or
-# BUFx8 becomes a BUFx12, and a BUFx12 its SLVT twin, which has the same
-# layout. Empty for a net driven by a port or by any other cell.
-proc stronger_clock_driver {net} {
-  set driver [net_driver $net]
-  if {$driver eq ""} {
-    return ""
-  }
-  set master [[$driver getMaster] getName]
-  if {[regexp {^BUFx(4|8)_ASAP7_75t_L$} $master]} {
-    return BUFx12_ASAP7_75t_L
-  } elseif {$master eq "BUFx12_ASAP7_75t_L"} {
-    return BUFx12_ASAP7_75t_SL
-  }
-  return ""
-}
-
 # Extraction rewrites the wires of the database that it reads (in run
 # route-3 a block saved after it broke the router's own rules in 30,000
 # places), so it runs in a session of its own, which saves nothing but the
@@ -69,15 +27,23 @@ if {$step eq "extract"} {
   puts $status "setup_ss [worst_slack_ps max ss]"
   puts $status "hold_ss [worst_slack_ps min ss]"
   puts $status "hold_ff [worst_slack_ps min ff]"
-  # What round 1 would change in the tree: port registers more than 40 ps
+  # What round 1 would change in the tree: port registers more than 50 ps
   # from the mean register arrival, and clock nets above 70 ps of sink slew
-  # at SS (the same tests as round 1 below). With timing met and both
-  # counts zero, no round is needed.
+  # at SS. With timing met and no port register off, no round is needed;
+  # the count of slow clock nets is written for the record only (see
+  # flow/eco_status.sh).
+  # Sign-off allows a port register 58.8 ps from the mean at each corner,
+  # and SS gives the largest figure: on route-7's routed block sign-off read
+  # 40.5 ps at SS, 32.2 at TT and 28.0 at FF on the same register, and this
+  # extraction read the same 40.5 ps at SS. 50 ps at SS leaves 8.8 ps. In
+  # route-7 that register and one at 40.0 ps started a round whose reroute
+  # then stopped. A round that runs still moves every port register more
+  # than 40 ps off (below).
   set mean [mean_clock_arrival clk ss]
   set ports_off 0
   foreach name [port_registers] {
     if {[string match u_ring* $name]} continue
-    if {abs([clock_latency $name/CLK] - $mean) > 40} {
+    if {abs([clock_latency $name/CLK] - $mean) > 50} {
       incr ports_off
     }
   }
@@ -92,6 +58,13 @@ if {$step eq "extract"} {
       incr slow_clock_nets
     }
   }
+  # Pins over the libraries' slew and capacitance limits, over both
+  # corners: sign-off's electrical check holds them, and in run route-7 the
+  # routed block met timing with one output buffer's input at 321.1 ps
+  # against 320 at SS. Round 1 and later rounds mend them with
+  # repair_design.
+  puts $status "slew_over [sta::max_slew_violation_count]"
+  puts $status "capacitance_over [sta::max_capacitance_violation_count]"
   puts $status "port_registers_off $ports_off"
   puts $status "clock_nets_slow $slow_clock_nets"
   close $status
@@ -105,34 +78,6 @@ foreach corner {ss ff} {
   read_spef -corner $corner $spef
 }
 report_corners eco_before_$round
-
-# Clock-pin slew. Each clock net whose worst sink slew at SS on the
-# extracted wires is above the limit gets a stronger driver: a BUFx4 or
-# BUFx8 becomes a BUFx12, and a BUFx12 its SLVT twin, which has the same
-# layout. The swap goes through the database, because insert_buffer stops
-# with EST-0104 after a replace_cell in the same session.
-proc clock_slew_repair {limit} {
-  set block [ord::get_db_block]
-  set fixed 0
-  set left 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set worst [net_load_slew $net]
-    if {$worst <= $limit} continue
-    set driver [net_driver $net]
-    set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
-    set new [stronger_clock_driver $net]
-    if {$new eq ""} {
-      puts "eco: clock net [$net getName] at [format %.1f $worst] ps, driver $master left as it is"
-      incr left
-      continue
-    }
-    $driver swapMaster [[ord::get_db] findMaster $new]
-    puts "eco: clock net [$net getName] at [format %.1f $worst] ps, driver [$driver getName] from $master to $new"
-    incr fixed
-  }
-  puts "eco: $fixed clock drivers strengthened for sink slew above $limit ps at SS, $left left"
-}
 
 # Record every cell and the pins of every net before the edits.
 proc net_pins {net} {
@@ -271,7 +216,7 @@ if {$round == 1} {
   }
   puts "eco: $early early and $late late port registers given clock buffers"
 
-  clock_slew_repair 70
+  clock_slew_repair eco_$round 70
 
   report_corners eco_tree_$round
 }

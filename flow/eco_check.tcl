@@ -26,6 +26,13 @@ foreach corner $corners {
     }
   }
 }
+# Pins over the libraries' slew and capacitance limits at any corner.
+set slew_over [sta::max_slew_violation_count]
+set capacitance_over [sta::max_capacitance_violation_count]
+puts "eco_check: $mode $slew_over pins over their slew limit, $capacitance_over over their capacitance limit"
+if {$slew_over || $capacitance_over} {
+  lappend misses "$slew_over slew and $capacitance_over capacitance violations"
+}
 if {[llength $misses]} {
   puts "eco_check: $mode FAIL, [join $misses {, }]"
   exit 1

@@ -2,18 +2,23 @@
 #
 # A status file is written by the extraction step of flow/eco.tcl, one
 # "name value" line each: setup_ss, hold_ss, hold_ff (worst slack in ps or
-# INF), port_registers_off and clock_nets_slow (counts).
+# INF), slew_over, capacitance_over, port_registers_off and clock_nets_slow
+# (counts).
 
-# Check that a status file shows setup at SS and hold at SS and FF met.
-# Every line must be there and read as a number or INF.
+# Check that a status file shows setup at SS and hold at SS and FF met, and
+# no pin over its slew or capacitance limit. Every line must be there and
+# read as a number (INF for a slack).
 met() {
   awk '$1 ~ /^(setup_ss|hold_ss|hold_ff)$/ { n++; if ($2 == "INF" || ($2 ~ /^-?[0-9.]+$/ && $2 + 0 >= 0)) met++ }
-       END { exit !(n == 3 && met == 3) }' "$1"
+       $1 ~ /^(slew_over|capacitance_over)$/ { n++; if ($2 ~ /^[0-9]+$/ && $2 == 0) met++ }
+       END { exit !(n == 5 && met == 5) }' "$1"
 }
 
-# Check that a status file shows no port register and no clock net for
-# round 1 to move or strengthen.
+# Check that a status file shows no port register for round 1 to move.
+# The clock_nets_slow count is information only: sign-off does not limit
+# the slew at the inputs of tree buffers below the libraries' 320 ps, and
+# route-7's routed block passed its clock checks with five such nets.
 tree_clean() {
-  awk '$1 ~ /^(port_registers_off|clock_nets_slow)$/ { n++; if ($2 ~ /^[0-9]+$/ && $2 == 0) zero++ }
-       END { exit !(n == 2 && zero == 2) }' "$1"
+  awk '$1 == "port_registers_off" { n++; if ($2 ~ /^[0-9]+$/ && $2 == 0) zero++ }
+       END { exit !(n == 1 && zero == 1) }' "$1"
 }

@@ -25,27 +25,32 @@ if {$step eq "global"} {
   # Repair with global-route parasitics, then route the moved nets again.
   # The incremental router must be started before the edits, so that it
   # reroutes only the nets they touch.
+  # Slew and capacitance are repaired with 30% margins, as in the ECO
+  # round: at 20%, route-7's extraction read 47 pins over the 20% mark
+  # (256 ps at SS) and one, an output buffer's input 100 um from its
+  # INVx1 driver, at 321.1 ps against 320.
   global_route -start_incremental
-  repair_design -slew_margin 20 -cap_margin 20
+  repair_design -slew_margin 30 -cap_margin 30
   detailed_placement
   global_route -end_incremental \
     -congestion_report_file $flow_build/reports/5_1_congestion_design.rpt
 
   estimate_parasitics -global_routing
   global_route -start_incremental
-  # Setup is repaired to 15 ps. Hold is repaired only where the estimate
-  # misses it, keeping 20 ps of setup slack on the paths that it lengthens:
-  # the margin for what detailed routing takes is left to the ECO round,
-  # which repairs hold on the extracted block and times the new nets on
-  # placement estimates. Repair on global-route parasitics reroutes each
-  # changed net as it goes: at a hold margin of 20 ps, run route-6 spent
-  # 35 minutes in hold repair and 28 more routing the moved cells again,
-  # an hour of its 105-minute stage.
+  # Setup is repaired to 15 ps and hold to 5 ps, keeping 20 ps of setup
+  # slack on the paths that hold repair lengthens. With no hold margin here,
+  # route-7's extraction found 11 endpoints under 5 ps at FF and one at
+  # -1.4 ps (an input path, +2.7 ps on this estimate), each enough to start
+  # an ECO round; a block inside a flat top also reads hold a few ps worse
+  # than alone. Repair on global-route parasitics reroutes each changed net
+  # as it goes: at a hold margin of 20 ps, run route-6 spent 35 minutes in
+  # hold repair and 28 more routing the moved cells again, an hour of its
+  # 105-minute stage.
   repair_timing -setup -setup_margin 15 -skip_last_gasp
   free_hold_cells
-  repair_timing -hold -hold_margin 0 -setup_margin 20
-  pad_hold_endpoints grt 0 80 HB4xp67_ASAP7_75t_L
-  repair_timing -hold -hold_margin 0 -setup_margin 20
+  repair_timing -hold -hold_margin 5 -setup_margin 20
+  pad_hold_endpoints grt 5 80 HB4xp67_ASAP7_75t_L
+  repair_timing -hold -hold_margin 5 -setup_margin 20
   detailed_placement
   global_route -end_incremental \
     -congestion_report_file $flow_build/reports/5_1_congestion_timing.rpt

@@ -19,15 +19,19 @@ expect() {
     failures=$((failures + 1))
   fi
 }
-good='setup_ss 11.6\nhold_ss 25.8\nhold_ff 9.6\nport_registers_off 0\nclock_nets_slow 0\n'
+good='setup_ss 11.6\nhold_ss 25.8\nhold_ff 9.6\nslew_over 0\ncapacitance_over 0\nport_registers_off 0\nclock_nets_slow 0\n'
 expect pass met "$good" "met block"
 expect pass tree_clean "$good" "clean tree"
-expect pass met 'setup_ss INF\nhold_ss 0.0\nhold_ff 3\n' "INF and zero slack"
-expect fail met 'setup_ss 11.6\nhold_ss 25.8\nhold_ff -0.1\n' "hold miss at FF"
-expect fail met 'setup_ss 11.6\nhold_ss 25.8\n' "missing hold_ff line"
-expect fail met 'setup_ss 11.6\nhold_ss nan\nhold_ff 3\n' "unparsed slack"
+expect pass met 'setup_ss INF\nhold_ss 0.0\nhold_ff 3\nslew_over 0\ncapacitance_over 0\n' "INF and zero slack"
+expect fail met 'setup_ss 11.6\nhold_ss 25.8\nhold_ff -0.1\nslew_over 0\ncapacitance_over 0\n' "hold miss at FF"
+expect fail met 'setup_ss 11.6\nhold_ss 25.8\nslew_over 0\ncapacitance_over 0\n' "missing hold_ff line"
+expect fail met 'setup_ss 11.6\nhold_ss nan\nhold_ff 3\nslew_over 0\ncapacitance_over 0\n' "unparsed slack"
+expect fail met 'setup_ss 12.9\nhold_ss 15.0\nhold_ff 3\nslew_over 1\ncapacitance_over 0\n' "one pin over its slew limit"
+expect fail met 'setup_ss 12.9\nhold_ss 15.0\nhold_ff 3\nslew_over 0\n' "missing capacitance_over line"
+expect fail met 'setup_ss 12.9\nhold_ss 15.0\nhold_ff 3\nslew_over 0\ncapacitance_over 0.5\n' "unparsed count"
 expect fail tree_clean 'port_registers_off 1\nclock_nets_slow 0\n' "one port register off"
-expect fail tree_clean 'port_registers_off 0\n' "missing clock_nets_slow line"
+expect fail tree_clean 'clock_nets_slow 0\n' "missing port_registers_off line"
+expect pass tree_clean 'port_registers_off 0\nclock_nets_slow 5\n' "slow trunk nets alone"
 expect fail tree_clean 'port_registers_off x\nclock_nets_slow 0\n' "unparsed count"
 if [ "$failures" -ne 0 ]; then
   echo "eco status: FAIL ($failures cases)"

@@ -120,7 +120,7 @@ clean checkout. Other targets:
 | `make flow` | The flow through placement with its reports and the cell counts at 2, 3 and 4 lanes |
 | `make chains`, `make scan-sim` | Stitches the scan chains, then shifts a pattern through every chain |
 | `make cts`, `grt`, `route`, `final` | Clock tree, global and detailed routing, fill and GDS (`flow/backend.mk`) |
-| `make eco` | The ECO rounds on the routed block, each on its own extraction, with fill and GDS, then timing in both modes at SS, TT and FF; fails on a setup or hold miss. No round runs when the extracted routed block meets timing and has no port register more than 40 ps from the mean arrival and no clock net above 70 ps of sink slew at SS whose driver the round could make stronger |
+| `make eco` | The ECO rounds on the routed block, each on its own extraction, with fill and GDS, then timing in both modes at SS, TT and FF; fails on a setup or hold miss. No round runs when the extracted routed block meets timing, has no pin over its slew or capacitance limit and no port register more than 50 ps from the mean arrival |
 | `make eco-status` | Feeds the ECO's status checks good and spoiled status files |
 | `make views` | LEF, netlist, SPEF, Liberty at SS and at FF and an SDC for each mode, each corner and mode in a session of its own, in `build/flow/views/` |
 | `make accept-views` | Uses the views as the top owner does, in fresh sessions without the database, and shows each check failing once on a spoiled view (`scripts/accept_views.sh`) |
