@@ -231,7 +231,12 @@ read 11 endpoints under 5 ps at FF and one at -1.4 ps, an input path from
 ``ret_valid[1]`` that the estimate had at +2.7 ps, and any miss starts an
 ECO round. The global-route stage therefore repairs hold to 5 ps, which
 also leaves a block inside a flat top the few ps by which hold reads worse
-there. Repair skips
+there. It repairs slew with a 35% margin and capacitance with 30%. At 20%,
+route-7's extraction read one output buffer's input at 321.1 ps (limit
+320) where the global-route estimate after repair had read 224.7 ps; over
+the 565 pins that this estimate put above 180 ps, the extraction read 1.13
+times the estimate at the 90th percentile, 1.23 at the 99th and 1.43 at
+worst, and 208 ps (320 less 35%) times 1.43 is 297 ps. Repair skips
 a driver whose other loadsRepair skips
 a driver whose other loads lack setup slack, as at a flop's QN that feeds its
 own logic and the next flop's scan input, so every endpoint that still misses

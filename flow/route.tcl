@@ -25,12 +25,15 @@ if {$step eq "global"} {
   # Repair with global-route parasitics, then route the moved nets again.
   # The incremental router must be started before the edits, so that it
   # reroutes only the nets they touch.
-  # Slew and capacitance are repaired with 30% margins, as in the ECO
-  # round: at 20%, route-7's extraction read 47 pins over the 20% mark
-  # (256 ps at SS) and one, an output buffer's input 100 um from its
-  # INVx1 driver, at 321.1 ps against 320.
+  # Slew is repaired with a 35% margin and capacitance with 30%. At 20%,
+  # route-7's extraction read 47 pins over the 20% mark (256 ps at SS) and
+  # one, an output buffer's input 100 um from its INVx1 driver, at 321.1 ps
+  # against 320, where this estimate read 224.7 ps. On the pins that read
+  # over 180 ps here, the extraction read 1.13 times this estimate at the
+  # 90th percentile, 1.23 at the 99th and 1.43 at worst (that pin), and
+  # 320 ps less 35% (208 ps) times 1.43 stays under the limit.
   global_route -start_incremental
-  repair_design -slew_margin 30 -cap_margin 30
+  repair_design -slew_margin 35 -cap_margin 30
   detailed_placement
   global_route -end_incremental \
     -congestion_report_file $flow_build/reports/5_1_congestion_design.rpt
