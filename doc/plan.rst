@@ -196,8 +196,9 @@ net.
 
 Hold is repaired at both corners, with the LVT delay cells (HB1xp67 to
 HB4xp67) allowed. The margins come from the shift between each stage's
-estimate and the extracted block, measured on route-4's databases at FF for
-the endpoints that the estimate put within 30 or 40 ps of a miss:
+estimate and the extracted block, measured on route-4's databases (first
+two rows) and route-7's (last row) at FF for the endpoints that the
+estimate put within 30 or 40 ps of a miss:
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +221,12 @@ the endpoints that the estimate put within 30 or 40 ps of a miss:
      - -17.3 ps
      - -9.8 ps
      - -0.4 ps
+   * - Global route of route-7's database
+     - Route-7's extracted routed block
+     - 6,679
+     - -6.7 ps
+     - -3.5 ps
+     - -0.4 ps
 
 The tree stage repairs hold to 15 ps, just above the 1st percentile of its
 shift. The global-route stage repaired hold to 20 ps in route-5 and route-6,
@@ -229,9 +236,13 @@ goes, and in route-6 that margin cost about an hour of a 105-minute stage
 repaired only the misses that its estimate showed: its extraction then
 read 11 endpoints under 5 ps at FF and one at -1.4 ps, an input path from
 ``ret_valid[1]`` that the estimate had at +2.7 ps, and any miss starts an
-ECO round. The global-route stage therefore repairs hold to 5 ps, which
-also leaves a block inside a flat top the few ps by which hold reads worse
-there. It repairs slew with a 35% margin and capacitance with 30%. At 20%,
+ECO round. The table's last row measures the shift again on route-7,
+from a global route of its saved database (not the stage's own estimate,
+which read that input path at +2.7 ps, against +7.5 ps on this route) to
+its extraction; that route put only 27 endpoints under 10 ps at FF, since
+the tree repairs to 15 ps. The global-route stage therefore repairs hold to
+10 ps, above the 1st percentile of the shift, which also leaves a block
+inside a flat top the few ps by which hold reads worse there. It repairs slew with a 35% margin and capacitance with 30%. At 20%,
 route-7's extraction read one output buffer's input at 321.1 ps (limit
 320) where the global-route estimate after repair had read 224.7 ps; over
 the 565 pins that this estimate put above 180 ps, the extraction read 1.13

@@ -40,20 +40,24 @@ if {$step eq "global"} {
 
   estimate_parasitics -global_routing
   global_route -start_incremental
-  # Setup is repaired to 15 ps and hold to 5 ps, keeping 20 ps of setup
+  # Setup is repaired to 15 ps and hold to 10 ps, keeping 20 ps of setup
   # slack on the paths that hold repair lengthens. With no hold margin here,
   # route-7's extraction found 11 endpoints under 5 ps at FF and one at
   # -1.4 ps (an input path, +2.7 ps on this estimate), each enough to start
-  # an ECO round; a block inside a flat top also reads hold a few ps worse
-  # than alone. Repair on global-route parasitics reroutes each changed net
-  # as it goes: at a hold margin of 20 ps, run route-6 spent 35 minutes in
-  # hold repair and 28 more routing the moved cells again, an hour of its
-  # 105-minute stage.
+  # an ECO round. From a global route of route-7's saved database to its
+  # extraction, hold at FF moved by -0.4 ps at the median, -3.5 ps at the
+  # 5th percentile, -6.7 ps at the 1st and -17.6 ps at worst, over the
+  # 6,679 endpoints within 30 ps, and that route put only 27 endpoints
+  # under 10 ps, since the tree stage repairs to 15 ps. A block inside a
+  # flat top also reads hold a few ps worse than alone. Repair on
+  # global-route parasitics reroutes each changed net as it goes: at a hold
+  # margin of 20 ps, run route-6 spent 35 minutes in hold repair and 28
+  # more routing the moved cells again, an hour of its 105-minute stage.
   repair_timing -setup -setup_margin 15 -skip_last_gasp
   free_hold_cells
-  repair_timing -hold -hold_margin 5 -setup_margin 20
-  pad_hold_endpoints grt 5 80 HB4xp67_ASAP7_75t_L
-  repair_timing -hold -hold_margin 5 -setup_margin 20
+  repair_timing -hold -hold_margin 10 -setup_margin 20
+  pad_hold_endpoints grt 10 80 HB4xp67_ASAP7_75t_L
+  repair_timing -hold -hold_margin 10 -setup_margin 20
   detailed_placement
   global_route -end_incremental \
     -congestion_report_file $flow_build/reports/5_1_congestion_timing.rpt
