@@ -198,9 +198,33 @@ estimates). The slew miss is at the input of the output buffer
 figure shows whether it does.
 
 The ``clocks`` check of that run (its single-thread timing sessions at SS
-had run for 17 minutes) had not ended when the session stopped, so the
-routed sign-off figures of clock-pin slew at TT and of port skew are still
-missing.
+had run for 17 minutes) had not ended when the session stopped. It ran
+again, alone, in the same clone the next day (``signoff run
+signoff/aniso.toml -j 8 --only clocks``; 2,719 s). Its failing items are
+the three pending rows, which nothing fails under any more; every clock
+item passed:
+
+::
+
+   FAIL  clocks       16 of 19 items passed, 2719 s
+           fail pending/port_skew/func/SS/clk: nothing fails under the pending row aniso:clocks:port_skew/func/SS/clk: remove the row
+           fail pending/slew/func/TT: nothing fails under the pending row aniso:clocks:slew/func/TT: remove the row
+           fail pending/slew/shift/TT: nothing fails under the pending row aniso:clocks:slew/shift/TT: remove the row
+
+and from its report (``report.json``, items that passed):
+
+::
+
+   port_skew/func/SS/clk  0.040478 ns (at most 0.0588), u_accum.g_lane[3].u_lane.u_flags.started_q[81]$_SDFF_PN0_/CLK at 0.3664, mean 0.326; 0 of 3424 port registers over
+   port_skew/func/TT/clk  0.032222 ns (at most 0.0588), u_accum.g_lane[3].u_lane.u_flags.started_q[81]$_SDFF_PN0_/CLK at 0.2692, mean 0.237; 0 of 3424 port registers over
+   port_skew/func/FF/clk  0.027965 ns (at most 0.0588), u_accum.g_lane[3].u_lane.u_flags.started_q[81]$_SDFF_PN0_/CLK at 0.2153, mean 0.1874; 0 of 3424 port registers over
+   slew/func/TT           31.955 ps (at most 60), u_split.prb_v[62]$_SDFF_PP1_/CLK; 0 of 10491 pins over
+
+The shift-mode items read the same. The pending rows were removed
+(commit af327f8). The project's extraction had put the same register at
+40.5 ps after a mean of 325.95 ps at SS (a session on this run's
+``6_final.odb`` and ``7_eco_0.spef`` with ``clock_latency`` and
+``mean_clock_arrival``), equal to sign-off's figure.
 
 Before and after, by class
 --------------------------
@@ -218,12 +242,12 @@ Before and after, by class
        that would have repaired it stopped in the router (DRT-1231)
    * - 2, clock-pin slew at TT
      - 72.7 ps on 7 pins (route-5)
-     - at most 51.7 ps at SS on the project's extraction; sign-off's TT
-       figure not reached
+     - 32.0 ps, 0 of 10,491 pins over 60 (sign-off, ``--only clocks``);
+       at most 51.7 ps at SS on the project's extraction
    * - 3, port skew at SS
      - 66.0 ps on 1 of 3,424 port registers (route-5)
-     - two port registers more than 40 ps after the mean on the project's
-       extraction; sign-off's figure not reached
+     - 40.5 ps at SS, 32.2 ps at TT, 28.0 ps at FF, 0 of 3,424 over 58.8
+       (sign-off, ``--only clocks``)
    * - 4, setup at SS with TNS zero
      - +11.6 ps (route-5)
      - +12.9 ps, TNS 0 (sign-off, ``--only``)
