@@ -178,6 +178,28 @@ are at SS (0.63 V, 100 C) with the ``func`` constraints at 1.176 ns.
      - 0 router violations before the ECO
      - n/a
      - ``route-7.rst``
+   * - ndr-1
+     - route-7's global-route database (5dc569c), edited in a session of its own
+     - detailed route, first pass only, with one clock rule and a normal
+       Pad layer (ndr-1a) and with the rules left in the block (ndr-1b)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 27,585 after the first pass (ndr-1a)
+     - n/a
+     - ``ndr-1.rst``
+   * - route-8
+     - 3cb5eac
+     - whole run from an empty build to sign-off, no ECO round needed;
+       SIGNOFF PASS
+     - +18.6 (sign-off)
+     - 0.0
+     - +0.19 FF, +29.8 SS (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 13,068 um2 of cells
+     - ``route-8.rst``
 
 lanes-1 is ``make lanes`` (``tb/run_lanes.sh``), which builds the bench
 against copies of the top with ``PROBE_LANES`` set to 2 and 3. Both runs
