@@ -13,10 +13,14 @@ reports, its sign-off output and its final database ``7_eco_final.odb``.
 The Liberty files, the SDC files and the acceptance results were written
 from that database by the present ``flow/views.tcl`` and
 ``scripts/accept_views.sh``, since route-4's own view session wrote one SDC
-and Liberty files without the block's OCV. The block is not signed off:
-route-4 ended SIGNOFF FAIL on one hold path at FF and on two clock checks,
-and run route-5, the ECO rounds on route-4's routed block, passed hold
-everywhere and still fails the two clock checks (see the README).
+and Liberty files without the block's OCV. Route-4 ended SIGNOFF FAIL on
+one hold path at FF and on two clock checks. The block was signed off
+later, at commit 3cb5eac (run route-8, SIGNOFF PASS, its views accepted by
+``scripts/accept_views.sh``), whose tree, repairs and routing differ from
+route-4's, so the figures below are route-4's and not yet those of the
+signed-off block. The README's table gives route-8's sign-off figures,
+among them +0.19 ps of hold at FF on the input path from ``ret_data[40]``,
+and 2.08% of static IR drop on VDD.
 
 Views
 -----
