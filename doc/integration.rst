@@ -8,19 +8,11 @@ holds one instance. This guide tells you, as the owner of the GPU top level,
 how to place, supply, clock, reset and time the block from its hand-off
 views. What is seen at the ports is specified in the interface document.
 
-Every figure below comes from run route-4 (``runs/route-4.rst``): its
-reports, its sign-off output and its final database ``7_eco_final.odb``.
-The Liberty files, the SDC files and the acceptance results were written
-from that database by the present ``flow/views.tcl`` and
-``scripts/accept_views.sh``, since route-4's own view session wrote one SDC
-and Liberty files without the block's OCV. Route-4 ended SIGNOFF FAIL on
-one hold path at FF and on two clock checks. The block was signed off
-later, at commit 3cb5eac (run route-8, SIGNOFF PASS, its views accepted by
-``scripts/accept_views.sh``), whose tree, repairs and routing differ from
-route-4's, so the figures below are route-4's and not yet those of the
-signed-off block. The README's table gives route-8's sign-off figures,
-among them +0.19 ps of hold at FF on the input path from ``ret_data[40]``,
-and 2.08% of static IR drop on VDD.
+Every figure below comes from run route-8 (``runs/route-8.rst``), the
+whole run of commit 3cb5eac that signed the block off: its reports, its
+sign-off output, its final database ``7_eco_final.odb``, and the views and
+acceptance results that ``make signoff`` wrote from that database in the
+same run.
 
 Views
 -----
@@ -39,7 +31,7 @@ check.
    * - File
      - Make target
      - Corner
-     - How it was checked (route-4)
+     - How it was checked (route-8)
    * - ``7_eco_final.gds``, ``7_eco_final.def``
      - ``make eco``
      - none
@@ -69,7 +61,7 @@ check.
      - SS and FF
      - Read alone with the netlist; every port has a delay, and
        ``check_setup`` reports only the 11,936 endpoints behind clock gates
-       that OpenSTA leaves untimed in this mode: PASS in route-5 (see Scan)
+       that OpenSTA leaves untimed in this mode: PASS (see Scan)
    * - ``aniso_ss.lib``
      - ``make views``
      - SS
@@ -133,14 +125,14 @@ must stop at the outline.
 
 The sign-off run measured the block's static IR drop with the M9 pin straps
 as ideal sources, on the isotropic workload with the pass-through busy, at
-TT (0.70 V): 1.87% (13.1 mV) on VDD and 1.52% (10.6 mV) on VSS. The limit is
+TT (0.70 V): 2.08% (14.6 mV) on VDD and 1.51% (10.6 mV) on VSS. The limit is
 3% per rail for the block and the top together, since the drops add, so
-your grid may drop at most 1.13% (7.9 mV) on VDD and 1.48% (10.4 mV) on VSS
+your grid may drop at most 0.92% (6.4 mV) on VDD and 1.49% (10.4 mV) on VSS
 from the bumps to the block's M9 pins. The IR figures use the
 specification's 1.8 mW for each register file and are estimates.
 
-The block draws 95.4 mW at TT on the isotropic workload (sign-off power
-check, route-4). The register files' share rests on their typical view, so
+The block draws 93.7 mW at TT on the isotropic workload (sign-off power
+check). The register files' share rests on their typical view, so
 this figure is an estimate.
 
 Clocks and port budgets
@@ -170,23 +162,23 @@ front of it. It is written in the header of each Liberty file.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (route-4 database)
+   * - Figure
      - SS
      - FF
    * - ``clk``, mean register arrival behind the pin
-     - 284.9 ps
-     - 178.7 ps
+     - 275.2 ps
+     - 168.5 ps
    * - ``ring_clk``, mean register arrival behind the pin
-     - 137.3 ps
-     - 89.8 ps
+     - 107.4 ps
+     - 71.5 ps
    * - ``clk``, earliest and latest register arrival behind the pin
        (``min_clock_tree_path``, ``max_clock_tree_path``, rising edge)
-     - 235.8 to 417.3 ps
-     - 137.8 to 263.8 ps
+     - 233.5 to 373.0 ps
+     - 137.5 to 226.4 ps
    * - ``clk``, mean arrival with the specification's driver (BUFx2) on the
        pin, as sign-off measures it
-     - 349.2 ps
-     - 196.0 ps
+     - 325.8 ps
+     - 186.8 ps
 
 The port budgets of the interface document (530 ps for requests and
 results, 470 ps for probes and returns, 640 ps for the pass-through, 40% of
@@ -215,8 +207,8 @@ acceptance below applies exactly these delays.
 
 The SDC views carry the same rule in their own terms: each port delay refers
 to one register whose clock arrival is nearest the mean at SS and FF
-(``-reference_pin``), ``u_accum.g_lane[2].u_lane.sum_q[66]`` for ``clk`` and
-``u_ring.u_node.held_bias[3]`` for ``ring_clk`` in the functional mode.
+(``-reference_pin``), ``u_front.u_queue.head_request[151]`` for ``clk`` and
+``u_ring.u_node.first_data[7]`` for ``ring_clk`` in the functional mode.
 
 The two clocks are asynchronous inside the block, and every crossing passes
 a two-flop synchronizer or a toggle-qualified held value. The SDC bounds the
@@ -274,14 +266,14 @@ leaves it. The register map is in the interface document.
 
 The ring ports have 40% of the 10 ns period outside the block. Inside, the
 block uses little of the rest: at SS the worst setup slack is 5.79 ns on
-``ring_in_*`` and 5.70 ns on ``ring_out_*`` (route-4 database, flat timing
+``ring_in_*`` and 5.68 ns on ``ring_out_*`` (flat timing
 of the acceptance), so a block-to-block hop on the ring has several
 nanoseconds for the wire and your ``ring_clk`` skew. Hold at the ring inputs
-has 15.4 ps at FF, which your ``ring_clk`` skew between neighbouring blocks
+has 18.6 ps at FF, which your ``ring_clk`` skew between neighbouring blocks
 must not exceed less the wire delay between them.
 
-``make ring-chain`` simulates two chained blocks; it was not part of
-route-4.
+``make ring-chain`` simulates two chained blocks; it is not part of
+``make signoff``.
 
 Scan
 ----
@@ -313,16 +305,16 @@ every clock gate open.
 
 In the shift mode both clocks run at 10 ns (100 MHz) with ``scan_en`` at 1,
 so loading the longest chain takes 649 shifts, 6.49 us. The shift
-simulation of route-4 shifted a pattern through all 17 chains of the final
+simulation of route-8 shifted a pattern through all 17 chains of the final
 database with no wrong bit.
 
 The shift-mode SDC holds ``scan_en`` at 1 with ``set_case_analysis``.
 OpenSTA then takes every clock gate's clock arc as constant and times no
 register behind a gate, which leaves 11,936 endpoints unconstrained
-(acceptance, route-4 and route-5 databases). The same happens with the
+(acceptance). The same happens with the
 source constraints on the database, so shift-mode timing of the gated
 registers is not covered by these views; sign-off times them and passed
-them in route-5. The acceptance checks that every port of the shift SDC has
+them. The acceptance checks that every port of the shift SDC has
 a delay and counts the untimed endpoints. The Liberty files model the
 functional mode only.
 
@@ -334,11 +326,12 @@ block west to east with exactly two ``clk`` cycles of latency: an entry
 register within 10 um of the west pins and an exit register within 10 um of
 the east pins, neither with a reset. The bus pins lie on M4 at the height of
 the macro row. Between the two registers the bus runs east along M6: in the
-route-4 layout the nets on the entry and exit registers have 40.9 mm of
-their 69.9 mm of wire on M6, and their long M6 runs lie between y = 9.6 and
-56.0 um (median 33.3 um), over the macro row (about 16 to 50 um). The
+final layout the 1,428 nets that connect to the entry and exit registers
+have 19.9 mm of their 43.2 mm of wire on M6, and their 283 M6 runs longer
+than 20 um lie between y = 10.6 and 55.9 um (median 33.7 um), over the
+macro row (about 16 to 50 um). The
 budget is 640 ps outside the block on each side. At SS the block leaves
-41.2 ps of setup slack on ``l1_in_*`` and 326.8 ps on ``l1_out_*``.
+44.7 ps of setup slack on ``l1_in_*`` and 338.0 ps on ``l1_out_*``.
 
 Timing model
 ------------
@@ -373,7 +366,7 @@ and FF, and no layout. These figures rest on it and are estimates:
   Liberty files runs through a register file or from a register clocked on
   a net that a register file's clock pin loads (written in each file's
   header);
-- the static IR drop (1.87% and 1.52%) and the power (95.4 mW);
+- the static IR drop (2.08% and 1.51%) and the power (93.7 mW);
 - DRC and LVS take the register files as their LEF pins.
 
 Acceptance
@@ -401,20 +394,27 @@ Tolerance. The model and the flat block differ only where a port meets its
 environment. The top's driver sees a lumped pin capacitance and the flat
 block's driver the RC network of the port's wire, so each driver is a little
 slower in the top. On the clock pin this moves every register's clock by
-the same amount: all input setup slacks rise and hold slacks fall by
-3.8 ps at SS and 3.5 ps at FF, as the common shift of all groups
-shows. On a data pin it moves that port's data by up to 3.5 ps further.
-The output arcs' load tables add under 0.5 ps at 5 fF. The sum, rounded up,
-gives the tolerance of 8 ps at both corners. The model is optimistic by up
-to this amount for setup at the block's inputs (6.5 ps at SS) and for hold
-at its outputs (7.0 ps at SS), so keep 8 ps of margin on those paths.
+the same amount: all input setup slacks rise and hold slacks fall by about
+2.8 ps at SS and 2.4 ps at FF, as the common shift of the groups shows. On
+a data pin it moves that port's data by up to 2.4 ps further. The output
+arcs' load tables add under 0.5 ps at 5 fF. The tolerance of 8 ps at both
+corners was set from the larger shifts of an earlier layout (3.8 ps on the
+clock pin and 3.5 ps on a data pin at SS) and still covers these. The
+model is optimistic by up to 4.6 ps for setup at the block's inputs and
+up to 5.2 ps for hold at its outputs (both at SS), so keep 8 ps of margin
+on those paths.
 
-The acceptance of the route-4 views gave PASS for the LEF, the functional
-SDC and the Liberty files at SS and FF, and FAIL for the shift SDC, which
-it then judged on check_setup alone. With the shift SDC judged by its port
-delays, the views of run route-5 (the ECO rounds on route-4's routed block)
-passed every check. Each self-test failed as it should: the SS model less the setup arc of
-``l1_in_valid`` (missing arc), the functional SDC less the output delays of
+Note that hold at the ``ret_*`` inputs at FF has no margin. With the
+specification's driver and a minimum input delay of 0, the flat block reads
++0.44 ps there and the model -0.86 ps (within the tolerance, the model's
+driver being slower), and sign-off reads +0.19 ps on ``ret_data[40]`` to
+lane 0's ``a0_data_q[40]``. Any return arriving earlier than the budget's
+zero, or a top-level clock to the block later than the top's own
+registers, fails hold on these ports.
+
+The acceptance of the route-8 views passed every check, and each self-test
+failed as it should: the SS model less the setup arc of ``l1_in_valid``
+(missing arc), the functional SDC less the output delays of
 ``req_ready``, and the LEF less its M7 obstruction. The worst slack of each
 port group, in ps, with the largest difference of a single port (model less
 flat):
@@ -435,233 +435,233 @@ flat):
      - input
      - setup
      - 341
-     - 91.68
-     - 95.50
-     - 324.27
-     - 327.75
-     - +3.84 / +3.52
+     - 108.20
+     - 111.05
+     - 332.71
+     - 335.12
+     - +2.86 / +2.42
    * - ``req_``
      - input
      - hold
      - 341
-     - 48.10
-     - 47.30
-     - 17.84
-     - 15.48
-     - -6.01 / -6.96
+     - 33.55
+     - 30.96
+     - 9.86
+     - 7.12
+     - -2.59 / -2.74
    * - ``req_``
      - output
      - setup
      - 1
-     - 344.17
-     - 340.58
-     - 472.41
-     - 468.33
-     - -3.59 / -4.08
+     - 342.98
+     - 341.59
+     - 470.49
+     - 468.38
+     - -1.39 / -2.11
    * - ``req_``
      - output
      - hold
      - 1
-     - 85.20
-     - 91.28
-     - 38.95
-     - 43.70
-     - +6.08 / +4.75
+     - 137.06
+     - 141.24
+     - 69.33
+     - 72.31
+     - +4.18 / +2.98
    * - ``res_``
      - input
      - setup
      - 1
-     - 201.39
-     - 205.20
-     - 388.80
-     - 392.32
-     - +3.81 / +3.52
+     - 195.57
+     - 198.41
+     - 382.77
+     - 385.20
+     - +2.84 / +2.43
    * - ``res_``
      - input
      - hold
      - 1
-     - 59.86
-     - 56.60
-     - 25.46
-     - 20.91
-     - -3.26 / -4.55
+     - 73.01
+     - 72.01
+     - 30.17
+     - 27.57
+     - -1.00 / -2.60
    * - ``res_``
      - output
      - setup
      - 269
-     - 419.02
-     - 417.99
-     - 518.75
-     - 516.44
-     - -4.22 / -4.63
+     - 392.89
+     - 393.73
+     - 504.05
+     - 502.54
+     - -2.01 / -2.59
    * - ``res_``
      - output
      - hold
      - 269
-     - 88.49
-     - 92.67
-     - 38.65
-     - 42.20
-     - +6.76 / +5.35
+     - 84.34
+     - 87.52
+     - 37.31
+     - 39.76
+     - +4.80 / +3.51
    * - ``prb_``
      - input
      - setup
      - 1
-     - 254.65
-     - 261.15
-     - 447.60
-     - 452.82
-     - +6.50 / +5.22
+     - 303.90
+     - 308.53
+     - 478.52
+     - 482.21
+     - +4.63 / +3.69
    * - ``prb_``
      - input
      - hold
      - 1
-     - 66.65
-     - 61.89
-     - 34.98
-     - 29.45
-     - -4.76 / -5.53
+     - 30.48
+     - 28.26
+     - 12.51
+     - 9.67
+     - -2.22 / -2.84
    * - ``prb_``
      - output
      - setup
      - 356
-     - 254.31
-     - 253.08
-     - 460.18
-     - 457.79
-     - -3.96 / -4.40
+     - 290.57
+     - 290.57
+     - 481.83
+     - 480.81
+     - -2.04 / -2.60
    * - ``prb_``
      - output
      - hold
      - 356
-     - 105.77
-     - 109.68
-     - 47.43
-     - 50.70
-     - +6.60 / +5.14
+     - 118.48
+     - 121.55
+     - 54.88
+     - 57.18
+     - +4.83 / +3.56
    * - ``ret_``
      - input
      - setup
      - 336
-     - 320.74
-     - 324.55
-     - 490.95
-     - 494.46
-     - +6.46 / +5.38
+     - 336.63
+     - 339.47
+     - 496.71
+     - 499.12
+     - +2.85 / +3.66
    * - ``ret_``
      - input
      - hold
      - 336
-     - 46.88
-     - 45.69
-     - 11.98
-     - 9.50
-     - -4.43 / -4.73
+     - 37.92
+     - 38.47
+     - 0.44
+     - -0.86
+     - -2.30 / -2.66
    * - ``l1_``
      - input
      - setup
      - 273
-     - 41.18
-     - 44.15
-     - 275.32
-     - 277.46
-     - +3.81 / +3.50
+     - 44.68
+     - 45.91
+     - 277.59
+     - 277.50
+     - +2.84 / +2.41
    * - ``l1_``
      - input
      - hold
      - 273
-     - 92.61
-     - 88.45
-     - 36.87
-     - 32.05
-     - -4.16 / -4.82
+     - 89.67
+     - 89.43
+     - 30.65
+     - 29.29
+     - +2.05 / -2.94
    * - ``l1_``
      - output
      - setup
      - 273
-     - 326.81
-     - 325.51
-     - 411.69
-     - 408.45
-     - -4.38 / -4.77
+     - 337.95
+     - 337.62
+     - 424.21
+     - 422.88
+     - -2.30 / -2.85
    * - ``l1_``
      - output
      - hold
      - 273
-     - 106.98
-     - 111.17
-     - 52.77
-     - 56.33
-     - +6.86 / +5.49
+     - 83.48
+     - 86.67
+     - 36.85
+     - 39.33
+     - +4.99 / +3.74
    * - ``ring_``
      - input
      - setup
      - 29
-     - 5794.52
-     - 5799.12
-     - 5876.85
-     - 5881.61
-     - +4.61 / +4.78
+     - 5794.72
+     - 5796.98
+     - 5876.67
+     - 5878.97
+     - +2.27 / +2.32
    * - ``ring_``
      - input
      - hold
      - 29
-     - 46.11
-     - 42.99
-     - 15.40
-     - 11.11
-     - -3.27 / -4.48
+     - 52.64
+     - 52.00
+     - 18.59
+     - 16.96
+     - -0.65 / -1.72
    * - ``ring_``
      - output
      - setup
      - 28
-     - 5704.18
-     - 5701.09
-     - 5838.00
-     - 5833.68
-     - -3.27 / -4.44
+     - 5675.51
+     - 5674.90
+     - 5824.12
+     - 5822.53
+     - -0.61 / -1.69
    * - ``ring_``
      - output
      - hold
      - 28
-     - 148.98
-     - 153.98
-     - 74.83
-     - 79.63
-     - +5.06 / +4.85
+     - 145.75
+     - 148.41
+     - 72.79
+     - 75.14
+     - +2.69 / +2.38
    * - ``scan_``
      - input
      - setup
      - 17
-     - 385.90
-     - 389.72
-     - 526.60
-     - 530.12
-     - +4.60 / +4.77
+     - 382.45
+     - 385.29
+     - 531.87
+     - 534.29
+     - +2.85 / +2.43
    * - ``scan_``
      - input
      - hold
      - 17
-     - 52.54
-     - 51.46
-     - 21.93
-     - 18.99
-     - -3.08 / -4.42
+     - 35.35
+     - 35.40
+     - 10.84
+     - 9.61
+     - +0.86 / -1.66
    * - ``scan_``
      - output
      - setup
      - 17
-     - 437.77
-     - 436.57
-     - 550.98
-     - 546.28
-     - -4.47 / -4.74
+     - 478.34
+     - 476.07
+     - 567.71
+     - 564.87
+     - -2.35 / -2.84
    * - ``scan_``
      - output
      - hold
      - 17
-     - 110.76
-     - 115.07
-     - 53.77
-     - 57.39
-     - +7.00 / +5.52
+     - 84.72
+     - 87.92
+     - 37.82
+     - 40.21
+     - +5.20 / +3.81

@@ -186,6 +186,19 @@ more. Sign-off reads hold 0.8 to 1.3 ps worse than the project's
 extraction on these input paths (route-7: -2.2 against -1.4 ps), and a
 block timed inside a flat top reads hold a few ps worse than alone.
 
+The views' acceptance at FF, from its log:
+
+::
+
+   top: ret_   input  hold    336       0.44      -0.86      -1.30        -2.66
+   top: every port within 8.0 ps of the flat block at FF
+
+The flat block with the specification's driver reads +0.44 ps on the
+``ret_`` inputs, and the Liberty model -0.86 ps, within the acceptance's
+tolerance; the acceptance judges the model against the flat block, not the
+sign of the slack, so it passed. The integration guide tells the top owner
+that these ports have no hold margin.
+
 Before and after, by class
 --------------------------
 

@@ -45,8 +45,7 @@ routed block met every target before any ECO round, so the ECO stage only
 extracted and timed it. Hold at FF passes by 0.19 ps on one input path,
 which leaves no margin for the few ps by which hold reads worse inside a
 flat top. `signoff/pending` is empty. Release 1.0 has not been made: the
-views have not yet been compared across two builds of one commit, and the
-integration guide still gives route-4's and route-5's figures. The
+views have not yet been compared across two builds of one commit. The
 figures below come from the runs named in the last column, which
 `runs/runs.rst` lists with their commits.
 
@@ -150,11 +149,12 @@ signoff/aniso.toml` counts as signed off.
   lane 0's `a0_data_q[40]` (route-8). Sign-off reads these input paths
   about 1 ps worse than the flow's extraction, and a block inside a flat
   top reads hold a few ps worse than alone, so the top owner has no hold
-  margin on that port group. The global-route stage repairs hold to 10 ps
-  on its estimate, and this endpoint lost about 8 ps to routing.
+  margin on that port group: the views' acceptance read the `ret_` inputs
+  at +0.44 ps flat and -0.86 ps on the Liberty model at FF (within its
+  8 ps tolerance). The global-route stage repairs hold to 10 ps on its
+  estimate, and this endpoint lost about 8 ps to routing.
 - The views have not been compared across two builds of one commit, so no
   view is listed as `[[rebuilt]]`, and release 1.0 has not been made.
-  `doc/integration.rst` still gives route-4's and route-5's figures.
 - The ECO round's router has stopped with DRT-1231 on pins that the round
   did not touch (an SE pin twice in run eco-1, lane 1's `sum_q[6]` D in
   route-7), after its rows around each change were taken off; each retry
