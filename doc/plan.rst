@@ -242,7 +242,12 @@ which read that input path at +2.7 ps, against +7.5 ps on this route) to
 its extraction; that route put only 27 endpoints under 10 ps at FF, since
 the tree repairs to 15 ps. The global-route stage therefore repairs hold to
 10 ps, above the 1st percentile of the shift, which also leaves a block
-inside a flat top the few ps by which hold reads worse there. It repairs slew with a 35% margin and capacitance with 30%. At 20%,
+inside a flat top the few ps by which hold reads worse there. In route-8
+that left the input path from ``ret_data[40]`` to lane 0's
+``a0_data_q[40]`` at +9.7 ps or more on the estimate, +1.5 ps on the
+flow's extraction and +0.19 ps in sign-off, so the input paths at FF lose
+more to routing than the endpoints inside the block, and the block meets
+hold there with no margin for the top. It repairs slew with a 35% margin and capacitance with 30%. At 20%,
 route-7's extraction read one output buffer's input at 321.1 ps (limit
 320) where the global-route estimate after repair had read 224.7 ps; over
 the 565 pins that this estimate put above 180 ps, the extraction read 1.13
