@@ -9,7 +9,7 @@ how to place, supply, clock, reset and time the block from its hand-off
 views. What is seen at the ports is specified in the interface document.
 
 Every figure below comes from run route-8 (``runs/route-8.rst``), the
-whole run of commit 3cb5eac that signed the block off: its reports, its
+whole run of commit 3cb5eac that ended SIGNOFF PASS: its reports, its
 sign-off output, its final database ``7_eco_final.odb``, and the views and
 acceptance results that ``make signoff`` wrote from that database in the
 same run.

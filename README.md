@@ -35,19 +35,22 @@ failing test.
 
 ## Targets and results
 
-The block is signed off at commit 3cb5eac. `make -k -j 2 signoff
-SIGNOFF_FLAGS=--record` in a clean clone beside the checkout, with an
-empty build, ended SIGNOFF PASS with `lock` PASS and 3 of 3 goals (run
-route-8, `runs/route-8.rst`), and the project's own checks passed: the
-shift simulation through all 17 chains of the final database, the
-four-state check, the SLVT share, and the floorplan and scan check. The
-routed block met every target before any ECO round, so the ECO stage only
-extracted and timed it. Hold at FF passes by 0.19 ps on one input path,
-which leaves no margin for the few ps by which hold reads worse inside a
-flat top. `signoff/pending` is empty. Release 1.0 has not been made: the
-views have not yet been compared across two builds of one commit. The
-figures below come from the runs named in the last column, which
-`runs/runs.rst` lists with their commits.
+Timing closure is done, but the block is not yet released as signed off.
+`make -k -j 2 signoff SIGNOFF_FLAGS=--record` at commit 3cb5eac, in a
+clean clone beside the checkout with an empty build, ended SIGNOFF PASS
+with `lock` PASS and 3 of 3 goals (run route-8, `runs/route-8.rst`), and
+the project's own checks passed: the shift simulation through all 17
+chains of the final database, the four-state check, the SLVT share, and
+the floorplan and scan check. The routed block met every target before
+any ECO round, so the ECO stage only extracted and timed it. Hold at FF
+passes by 0.19 ps on one input path, which leaves no margin for the few
+ps by which hold reads worse inside a flat top. `signoff/pending` is
+empty. Release 1.0, a further clean run of `make signoff` and `signoff
+run signoff/aniso.toml --release`, has not been made, and the views have
+not yet been compared across two builds of one commit. The block is
+called signed off once both release runs pass. The figures below come
+from the runs named in the last column, which `runs/runs.rst` lists with
+their commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
