@@ -199,6 +199,17 @@ tolerance; the acceptance judges the model against the flat block, not the
 sign of the slack, so it passed. The integration guide tells the top owner
 that these ports have no hold margin.
 
+A global route of this run's ``5_1_grt.odb`` in a session of its own,
+against the flow's extraction of the routed block, shows where that margin
+went. Of the 24 endpoints under 10 ps of hold at FF on the extraction, 21
+start at an input port, nearly all of them ``ret_data`` bits into lane 0's
+``a0_data_q``. Over the endpoints within 30 ps on that route, the shift
+to the extraction was -7.9 ps at the 1st percentile for the 586 paths
+from input ports, and -5.9 ps for the 5,725 paths from registers; the
+worst endpoint moved from +14.2 to +1.5 ps (-12.7 ps). A larger hold
+margin on the paths from input ports is the next step; it has not been
+tried.
+
 Before and after, by class
 --------------------------
 
