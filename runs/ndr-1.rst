@@ -65,7 +65,7 @@ At 10% and 30% of the pass ndr-1a used 6.0 and 11.3 GB and ndr-1b 9.6 and
 memory follows the Pad layer's 4 um spacing in the block's rules, whether
 or not a net carries them, and a block whose rules have a normal Pad layer
 routes in route-4's memory. ndr-1b was stopped at 30% to free the memory for run
-route-8. The elapsed times at four threads on a shared machine are not
+route-8. The elapsed times at four threads on a busy machine are not
 comparable with the eight-thread runs; CPU times are closer, and ndr-1a
 used 60% of route-7's CPU time for its first pass.
 
