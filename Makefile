@@ -39,11 +39,11 @@ scan-sim-final: $(FLOW_BUILD)/7_eco_final.odb
 
 # whole sign-off: the command on the final layout, the project's own scan
 # shift and four-state simulations, the floorplan check, the hand-off views
-# with their acceptance and the picture. The command reads none of the
-# project's views, so it is listed first: with make -j 2 it runs beside the
-# views, their acceptance and the simulations (about 50 minutes each way)
-# instead of after them. Give make -k, so that a failed target leaves the
-# rest made.
+# with their acceptance and the picture. The command compares the committed
+# LEF and Liberty views with the ones just built ([[rebuilt]] in
+# signoff/aniso.toml), so it starts once the views are written; with make -j 2
+# it then runs beside their acceptance and the simulations. Give make -k, so
+# that a failed target leaves the rest made.
 signoff: signoff-full scan-sim-final xcheck flow-check views accept-views doc/images/aniso_routed.png
 
 signoff-rtl:

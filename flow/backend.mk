@@ -61,7 +61,7 @@ $(FLOW_BUILD)/7_eco_final.gds: $(FLOW_BUILD)/keys/eco.key
 	    $(FLOW_OPENROAD) flow/eco_check.tcl; shift=$$?; \
 	  wait $$func; test $$? -eq 0 -a $$shift -eq 0
 
-.PHONY: cts grt route final views eco signoff-full
+.PHONY: cts grt route final views eco signoff-full signoff-release
 cts: $(FLOW_BUILD)/4_cts.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
@@ -71,11 +71,18 @@ views: $(BACKEND_VIEWS)/aniso.lef $(BACKEND_VIEWS)/aniso.func.sdc $(BACKEND_VIEW
 eco: $(FLOW_BUILD)/7_eco_final.gds
 $(FLOW_BUILD)/7_eco_final.odb: $(FLOW_BUILD)/7_eco_final.gds
 # Full sign-off on the database after the ECO round, which
-# signoff/aniso.toml names. Give
-# SIGNOFF_FLAGS=--record to renew runs/signoff.csv.
+# signoff/aniso.toml names, and on the views that [[rebuilt]] compares with
+# the committed ones in views/. Give SIGNOFF_FLAGS=--record to renew
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-signoff-full: $(FLOW_BUILD)/7_eco_final.gds $(FLOW_BUILD)/synth/aniso.v
+BACKEND_REBUILT := $(addprefix $(BACKEND_VIEWS)/,aniso.lef aniso_ss.lib aniso_ff.lib)
+signoff-full: $(FLOW_BUILD)/7_eco_final.gds $(FLOW_BUILD)/synth/aniso.v $(BACKEND_REBUILT)
 	signoff run signoff/aniso.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/full
+
+# The release bars on a finished build: nothing may be open. Run it after a
+# whole 'make signoff' from an empty build.
+signoff-release: $(FLOW_BUILD)/7_eco_final.gds $(FLOW_BUILD)/synth/aniso.v $(BACKEND_REBUILT)
+	signoff run signoff/aniso.toml -j 8 --release --out build/signoff/release
 
 # picture of the routed block
 $(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/7_eco_final.odb flow/image.tcl

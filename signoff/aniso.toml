@@ -43,3 +43,17 @@ reason = "the configuration and reload toggles and the sticky error flags each p
 scheme = "qualified"
 from = ["u_ring.u_node.held_clamp", "u_ring.u_node.held_bias", "u_ring.u_node.held_enable", "u_ring.u_node.held_clear"]
 reason = "the held configuration is stable while the configuration toggle travels, and the core loads it only on a change of the synchronized toggle"
+
+# The hand-off views of the release, committed in views/ and written again by
+# 'make views' from the final database of each build.
+[[rebuilt]]
+committed = "views/aniso.lef"
+built = "build/flow/views/aniso.lef"
+
+[[rebuilt]]
+committed = "views/aniso_ss.lib"
+built = "build/flow/views/aniso_ss.lib"
+
+[[rebuilt]]
+committed = "views/aniso_ff.lib"
+built = "build/flow/views/aniso_ff.lib"
