@@ -12,7 +12,10 @@ Every figure below comes from run route-8 (``runs/route-8.rst``), the
 whole run of commit 3cb5eac that ended SIGNOFF PASS: its reports, its
 sign-off output, its final database ``7_eco_final.odb``, and the views and
 acceptance results that ``make signoff`` wrote from that database in the
-same run.
+same run. Release 1.0 is commit e2ff31a, with the same design and flow
+files. Its release run (run release-1.0, ``runs/release-1.0.rst``) built
+the same layout and the same views from an empty build, and its sign-off
+and acceptance figures equal route-8's.
 
 Views
 -----
@@ -24,6 +27,14 @@ database. ``make accept-views`` uses the views as you would, in fresh
 sessions that never open the database, and prints PASS or FAIL for each
 check.
 
+The LEF and the two Liberty files of release 1.0 are also committed, in
+``views/``: take those. Each says in its header that ``make views``
+generated it. Sign-off's ``rebuilt`` check compares them with the files
+that each build writes, and fails when the LEF differs or a Liberty figure
+differs by more than 1% or 0.5 ps; ``runs/release-1.0.rst`` gives the
+builds that were compared. The GDS, DEF, netlist, SPEF and SDC files are
+not committed: build them with ``make eco`` and ``make views``.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 18 10 50
@@ -31,7 +42,7 @@ check.
    * - File
      - Make target
      - Corner
-     - How it was checked (route-8)
+     - How it was checked (route-8, and again in release-1.0)
    * - ``7_eco_final.gds``, ``7_eco_final.def``
      - ``make eco``
      - none
@@ -41,7 +52,8 @@ check.
      - ``make views``
      - none
      - Size, every pin's shapes and layer, sides and obstructions against
-       the DEF: PASS
+       the DEF: PASS. Committed as ``views/aniso.lef``; sign-off's
+       ``rebuilt`` check found it equal to the one built: PASS
    * - ``aniso.v``
      - ``make views``
      - none
@@ -66,11 +78,13 @@ check.
      - ``make views``
      - SS
      - Model in a top level against the flat block, port by port: see
-       Acceptance
+       Acceptance. Committed as ``views/aniso_ss.lib``; ``rebuilt``: 0
+       entries differ from the one built
    * - ``aniso_ff.lib``
      - ``make views``
      - FF
-     - As at SS
+     - As at SS. Committed as ``views/aniso_ff.lib``; ``rebuilt``: 0
+       entries differ
 
 Outline and pins
 ----------------

@@ -200,6 +200,29 @@ are at SS (0.63 V, 100 C) with the ``func`` constraints at 1.176 ns.
      - 0 router violations; DRC and LVS pass
      - 13,068 um2 of cells
      - ``route-8.rst``
+   * - release-1.0
+     - e2ff31a
+     - whole run from an empty build to sign-off, then the release bars;
+       no ECO round needed; SIGNOFF PASS, then SIGNOFF PASS with
+       ``--release``
+     - +18.6 (sign-off)
+     - 0.0
+     - +0.19 FF, +29.8 SS (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 13,068 um2 of cells
+     - ``release-1.0.rst``
+   * - rebuild-1
+     - e2ff31a
+     - second build from an empty build to the views, beside release-1.0;
+       ``rebuilt`` PASS, views equal to release-1.0's byte for byte
+     - +18.6 (flow's extraction)
+     - 0.0
+     - +1.49 FF, +29.8 SS (flow's extraction)
+     - 0
+     - 0 router violations
+     - n/a
+     - ``release-1.0.rst``
 
 lanes-1 is ``make lanes`` (``tb/run_lanes.sh``), which builds the bench
 against copies of the top with ``PROBE_LANES`` set to 2 and 3. Both runs

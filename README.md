@@ -12,7 +12,7 @@ flat on ASAP7 at 850 MHz (SS, 0.63 V, 100 C, hold at FF), with nine
 
 ![Routed layout](doc/images/aniso_routed.png)
 
-The picture shows the routed, filled ECO database of run route-8, drawn by
+The picture shows the routed, filled ECO database of run release-1.0, drawn by
 `flow/image.tcl` and reduced by `make doc/images/aniso_routed.png` as part
 of `make signoff`: the eight bank macros in the macro row at the south with their lane channels, the
 tag macro in the north band, the request and result pins on the north edge,
@@ -35,46 +35,50 @@ failing test.
 
 ## Targets and results
 
-Timing closure is done, but the block is not yet released as signed off.
-`make -k -j 2 signoff SIGNOFF_FLAGS=--record` at commit 3cb5eac, in a
-clean clone beside the checkout with an empty build, ended SIGNOFF PASS
-with `lock` PASS and 3 of 3 goals (run route-8, `runs/route-8.rst`), and
-the project's own checks passed: the shift simulation through all 17
-chains of the final database, the four-state check, the SLVT share, and
-the floorplan and scan check. The routed block met every target before
-any ECO round, so the ECO stage only extracted and timed it. Hold at FF
-passes by 0.19 ps on one input path, which leaves no margin for the few
-ps by which hold reads worse inside a flat top. `signoff/pending` is
-empty. Release 1.0, a further clean run of `make signoff` and `signoff
-run signoff/aniso.toml --release`, has not been made, and the views have
-not yet been compared across two builds of one commit. The block is
-called signed off once both release runs pass. The figures below come
-from the runs named in the last column, which `runs/runs.rst` lists with
-their commits.
+Release 1.0 is commit e2ff31a, and the block is signed off at it. In run
+release-1.0 (`runs/release-1.0.rst`), `make -k -j 2 signoff` in a clean
+clone of e2ff31a beside the checkout, with an empty build, ended SIGNOFF
+PASS (30 passed, among them `lock`, `rebuilt` and `record`, and 3 of 3
+goals; not applicable: `frozen`, `antenna`, `levels` and `faults`), and
+`make signoff-release` (`signoff run signoff/aniso.toml --release`) in
+the same clone then ended SIGNOFF PASS as well. `signoff/pending` is empty and
+there is no `tb/pending`. The project's own checks passed in the same
+make: the shift simulation through all 17 chains of the final database,
+the four-state check, the SLVT share, the floorplan and scan check, and
+the views' acceptance with its self-tests. The routed block met every
+target before any ECO round, so the ECO stage only extracted and timed
+it. A second build of e2ff31a (run rebuild-1) and run route-8 (3cb5eac,
+whose design and flow files are the same) gave the same final layout,
+byte-identical LEF and Liberty views and the same sign-off figures.
+Closure came at route-8 (`runs/route-8.rst`). Hold at FF passes by
+0.19 ps on one input path, which leaves no margin for the few ps by which
+hold reads worse inside a flat top (see Open items). The figures below
+come from the runs named in the last column, with their commits;
+`runs/runs.rst` lists every run.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
-| Collision stream, probes per cycle | 4.00 | 4.00 | bench-1, route-8 |
-| Isotropic stream, quads per cycle | 1.00 | 1.00 | bench-1, route-8 |
-| Collision and isotropic rates at `PROBE_LANES` 2 and 3 | 2.00 and 0.50, 2.91 and 0.50 | 2.00 and 0.50, 2.91 and 0.50 | lanes-1 |
-| Pass-through latency | exactly 2 cycles | 2 cycles on every word | bench-1 |
-| Bench runs bit-exact against the model, RTL and both netlists | all | all 12 runs on the RTL, 24 netlist runs pass | route-8 |
-| Line and branch coverage | 90% each | 99.0% lines, 98.6% branches | bench-1, route-8 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench-1, route-8 |
-| Setup slack at SS, 1.176 ns, both modes | not negative | +18.6 ps, TNS 0 | route-8 |
-| Hold slack at SS, TT and FF, both modes | not negative | +29.8 ps (SS), +14.9 ps (TT), +0.19 ps (FF) | route-8 |
-| Slew, capacitance and clock checks | sign-off's limits | slew at most 259.5 ps at SS (limit 320); clock-pin slew 32.4 ps at TT (limit 60); port skew 38.4 ps at SS (limit 58.8) | route-8 |
-| Static IR drop per rail | 3% | 2.08% (14.6 mV) on VDD, 1.51% on VSS | route-8 |
-| DRC, LVS and routing | clean | 0 router violations; routing (0 of 101,393 signal nets open), DRC and LVS pass | route-8 |
-| Routing layers | signals on M1 to M7 | no signal net above M7, supplies up to M9 | route-8 |
-| SLVT share of placed cells | at most 25% | 0.88% of 88,801 cells | route-8 |
-| Starting utilization | 52% | 51.97% | place-1 |
-| Die outline | 1.5:1, long axis east-west | 206.39 x 137.70 um (1.499:1) | place-1 |
-| Synthesized cells | at most 1.5 times the planned 100,000 | 78,754 cells with buffers and ties aside (85,568 in all) | route-8 |
-| Scan shift through all 17 chains | no wrong bit | 17 of 17 chains pass on the ECO database | route-8 |
-| Die area, outline fixed at RTL freeze | at most 28,420 um2 | 28,420 um2 | route-8 |
-| Hand-off views accepted as the top owner uses them | LEF, both SDC and both Liberty views pass | all pass, each check seen to fail on a spoiled view; Liberty within 8 ps of the flat block's port slack | route-8 |
-| Power on the isotropic workload | reported | 93.7 mW at TT | route-8 |
+| Collision stream, probes per cycle | 4.00 | 4.00 | bench-1 (b0ef6fd), release-1.0 (e2ff31a) |
+| Isotropic stream, quads per cycle | 1.00 | 1.00 | bench-1 (b0ef6fd), release-1.0 (e2ff31a) |
+| Collision and isotropic rates at `PROBE_LANES` 2 and 3 | 2.00 and 0.50, 2.91 and 0.50 | 2.00 and 0.50, 2.91 and 0.50 | lanes-1 (8073699) |
+| Pass-through latency | exactly 2 cycles | 2 cycles on every word | bench-1 (b0ef6fd) |
+| Bench runs bit-exact against the model, RTL and both netlists | all | all 12 runs on the RTL, 24 netlist runs pass | release-1.0 (e2ff31a) |
+| Line and branch coverage | 90% each | 99.0% lines, 98.6% branches | bench-1 (b0ef6fd), release-1.0 (e2ff31a) |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench-1 (b0ef6fd), release-1.0 (e2ff31a) |
+| Setup slack at SS, 1.176 ns, both modes | not negative | +18.6 ps, TNS 0 | release-1.0 (e2ff31a) |
+| Hold slack at SS, TT and FF, both modes | not negative | +29.8 ps (SS), +14.9 ps (TT), +0.19 ps (FF) | release-1.0 (e2ff31a) |
+| Slew, capacitance and clock checks | sign-off's limits | slew at most 259.5 ps at SS (limit 320); clock-pin slew 32.4 ps at TT (limit 60); port skew 38.4 ps at SS (limit 58.8) | release-1.0 (e2ff31a) |
+| Static IR drop per rail | 3% | 2.08% (14.6 mV) on VDD, 1.51% on VSS | release-1.0 (e2ff31a) |
+| DRC, LVS and routing | clean | 0 router violations; routing (0 of 101,393 signal nets open), DRC and LVS pass | release-1.0 (e2ff31a) |
+| Routing layers | signals on M1 to M7 | no signal net above M7, supplies up to M9 | release-1.0 (e2ff31a) |
+| SLVT share of placed cells | at most 25% | 0.88% of 88,801 cells | release-1.0 (e2ff31a) |
+| Starting utilization | 52% | 51.97% | place-1 (b0ef6fd) |
+| Die outline | 1.5:1, long axis east-west | 206.39 x 137.70 um (1.499:1) | place-1 (b0ef6fd) |
+| Synthesized cells | at most 1.5 times the planned 100,000 | 78,754 cells with buffers and ties aside (85,568 in all) | release-1.0 (e2ff31a) |
+| Scan shift through all 17 chains | no wrong bit | 17 of 17 chains pass on the ECO database | release-1.0 (e2ff31a) |
+| Die area, outline fixed at RTL freeze | at most 28,420 um2 | 28,420 um2 | release-1.0 (e2ff31a) |
+| Hand-off views accepted as the top owner uses them | LEF, both SDC and both Liberty views pass | all pass, each check seen to fail on a spoiled view; Liberty within 8 ps of the flat block's port slack | release-1.0 (e2ff31a) |
+| Power on the isotropic workload | reported | 93.7 mW at TT | release-1.0 (e2ff31a) |
 
 Synthesis gave 81,543 cells at `PROBE_LANES` = 2, 86,359 at 3 and 85,577 at 4
 (commit b0ef6fd, `make synth-lanes`). The planned size of about 50,000 cells
@@ -110,17 +114,21 @@ clean checkout. Other targets:
 | `make scan-sim-final` | The shift simulation on the database after the ECO round |
 | `make xcheck` | Four-state simulation (Icarus) showing no unknown control output after both resets |
 | `make signoff` | Everything from a clean checkout to the ECO database, the shift and four-state simulations, the floorplan check, the views and their acceptance, the routed picture and the full sign-off run |
+| `make signoff-release` | `signoff run signoff/aniso.toml --release` on a finished build: the release bars, with nothing open |
 | `make flow-reports` | Timing, utilization by band and unit, and the SLVT share after placement |
 
 `make -k -j 2 signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 `-k` keeps it going past a failed check, and `-j 2` runs the sign-off
-command (8 threads) beside the views, their acceptance and the simulations,
-which it does not read. A stage runs again only when the content
+command (8 threads) beside the views' acceptance and the simulations. The
+command starts once the LEF and both Liberty views are written, since its
+`rebuilt` check compares them with the committed copies in `views/`. A stage runs again only when the content
 of its inputs changes. Outputs go to `build/`, which you can make a link to
-a folder of your choice. From an empty build, route-8 took 3 h 1 min to
-the ECO database on 15 cores (39 minutes in the tree, 37 in global routing
-and 65 in detailed routing, at 16 GB), and the sign-off run, the views and
-their acceptance 46 minutes more beside one another: 3 h 42 min in all.
+a folder of your choice. From an empty build, release-1.0 took 2 h 37 min
+to the ECO database on 15 cores, beside a second build at low priority
+(32 minutes in the tree, 35 in global routing and 67 in detailed routing,
+at 15.6 GB), and the views, their acceptance and the sign-off run 54
+minutes more: 3 h 32 min in all. `make signoff-release` then takes about
+34 minutes (release-1.0).
 An ECO round, when the routed block needs one, adds about an hour.
 
 ## Tools
@@ -145,6 +153,7 @@ signoff/aniso.toml` counts as signed off.
 | `signoff/` | The sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | Plan, interface specification, integration guide for the top owner and design review |
 | `runs/` | The runs table, `signoff.csv` and a record of each run that decided something |
+| `views/` | The release's abstract LEF and its Liberty models at SS and FF, generated by `make views`; sign-off's `rebuilt` check compares them with each build's own |
 
 ## Open items
 
@@ -156,13 +165,15 @@ signoff/aniso.toml` counts as signed off.
   at +0.44 ps flat and -0.86 ps on the Liberty model at FF (within its
   8 ps tolerance). The global-route stage repairs hold to 10 ps on its
   estimate, and this endpoint lost about 8 ps to routing.
-- The views have not been compared across two builds of one commit, so no
-  view is listed as `[[rebuilt]]`, and release 1.0 has not been made.
 - The ECO round's router has stopped with DRT-1231 on pins that the round
   did not touch (an SE pin twice in run eco-1, lane 1's `sum_q[6]` D in
   route-7), after its rows around each change were taken off; each retry
   runs the router's whole-block pin access and first pass again. Route-8
-  needed no round, so the cause has not been found.
+  and release-1.0 needed no round, so the cause has not been found. The
+  sign-off tool's closing notes (`signoff help closing`, section "asap7,
+  at 20,000 cells and more") report the same stop and a remedy that has
+  not been tried here: destroy the wires of the nets it names as well and
+  run the router again.
 - The trunk nets `clknet_1_0_0_clk` and `clknet_1_1_0_clk_regs` read
   125.7 and 119.0 ps of slew at SS on route-7's extraction (247 ps on
   route-4's for the second, which feeds the register files' clock driver).
@@ -195,8 +206,7 @@ signoff/aniso.toml` counts as signed off.
 - Synthesis before e7768a7 named about 60 to 900 nets differently in each
   run, which moved the placement (-0.5, +0.4 and +0.7 ps of placement slack
   on one commit); two syntheses now give the same netlist, and placement
-  repeats exactly from one database at one thread count. No whole run has
-  used the new netlist yet.
+  repeats exactly from one database at one thread count.
 - The four-state check runs on the synthesized netlist, not on the RTL,
   because Icarus 13 can't read the RTL's packed-array parameters.
 - The DRC deck runs on 59 of the die's 294 windows, and its markers in the
