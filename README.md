@@ -149,7 +149,7 @@ signoff/aniso.toml` counts as signed off.
 | `tests/` | The ring chain test, the scan and four-state benches and the ECO status test |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Synthesis settings and the OpenROAD stages |
-| `scripts/` | Flow reports and checks (band utilization, SLVT share, floorplan check, scan and four-state simulations) |
+| `scripts/` | Flow reports and checks (band utilization, SLVT share, floorplan check, scan and four-state simulations, the views' acceptance) and a GDS digest that sets the files' dates aside |
 | `signoff/` | The sign-off configuration, the specification's locked limits and the pending list |
 | `doc/` | Plan, interface specification, integration guide for the top owner and design review |
 | `runs/` | The runs table, `signoff.csv` and a record of each run that decided something |
@@ -158,7 +158,7 @@ signoff/aniso.toml` counts as signed off.
 ## Open items
 
 - Hold at FF passes by 0.19 ps, on the input path from `ret_data[40]` to
-  lane 0's `a0_data_q[40]` (route-8). Sign-off reads these input paths
+  lane 0's `a0_data_q[40]` (route-8 and release-1.0). Sign-off reads these input paths
   about 1 ps worse than the flow's extraction, and a block inside a flat
   top reads hold a few ps worse than alone, so the top owner has no hold
   margin on that port group: the views' acceptance read the `ret_` inputs
