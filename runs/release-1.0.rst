@@ -201,33 +201,137 @@ floorplan and scan check (``flow_check: all checks passed``).
 The views' acceptance
 ---------------------
 
-``scripts/accept_views.sh --self-test`` (``make accept-views``), from the
-run's log:
+``scripts/accept_views.sh --self-test`` (``make accept-views``), its
+lines from the run's log; of the self-tests only the verdict lines are
+kept (the spoiled views' own tables are in ``build/flow/accept/``):
 
 ::
 
    accept: views in build/flow/views, layout build/flow/7_eco_final.def, tolerance 8.0 ps
+   accept: running lef
+     lef: size 206.388 x 137.700 um
+     lef: 1948 pins in the abstract, 1948 in the layout
+     lef: edge   layer prefix  pins
+     lef: core   M9    VDD        1
+     lef: core   M9    VSS        1
+     lef: east   M4    l1_      273
+     lef: east   M4    ring_     28
+     lef: east   M4    scan_     17
+     lef: north  M5    clk        1
+     lef: north  M5    req_     342
+     lef: north  M5    res_     270
+     lef: north  M5    rst_n      1
+     lef: south  M5    prb_     357
+     lef: south  M5    ret_     336
+     lef: west   M4    l1_      273
+     lef: west   M4    ring_     30
+     lef: west   M4    scan_     18
+     lef: the layout routes on M1 M2 M3 M4 M5 M6 M7 M8 M9
+     lef: obstructions over the whole outline on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 M8 M9 SLVTN SLVTP
+     lef: abstract matches the layout
    accept: PASS lef: size, pins, sides, layers and obstructions match 7_eco_final.def
+   accept: running sdc_func
+     sdc: read aniso.func.sdc
+     sdc: every port has a delay (1944 ports)
+     sdc: clocks clk ring_clk
+     sdc: check_setup clean, every port constrained in func
    accept: PASS sdc func: reads alone and constrains every port
+   accept: running sdc_shift
+     sdc: read aniso.shift.sdc
+     sdc: every port has a delay (1944 ports)
+     sdc: clocks clk ring_clk
+     sdc: 11936 endpoints and register pins untimed by OpenSTA behind clock gates held open by scan_en
+     sdc: check_setup clean, every port constrained in shift
    accept: PASS sdc shift: reads alone and constrains every port
+   accept: running flat_ss
+     flat: read aniso.v, aniso_ss.spef and aniso.func.sdc
+     flat: clk budgets count from u_front.u_queue.head_request[151]$_DFF_P_/CLK, late 350.43 ps, early 302.00 ps
+     flat: ring_clk budgets count from u_ring.u_node.first_data[7]$_DFF_P_/CLK, late 166.51 ps, early 145.05 ps
+     flat: wrote the slack of every port
+   accept: running top_ss
+     top: 53 ports in top_ss.v
+     top: read aniso_ss.lib
+     top: group  ports  check count       flat      model difference largest port
+     top: l1_    input  hold    273      89.67      89.43      -0.24        +2.05
+     top: l1_    input  setup   273      44.68      45.91      +1.23        +2.84
+     top: l1_    output hold    273      83.48      86.67      +3.19        +4.99
+     top: l1_    output setup   273     337.95     337.62      -0.33        -2.30
+     top: prb_   input  hold      1      30.48      28.26      -2.22        -2.22
+     top: prb_   input  setup     1     303.90     308.53      +4.63        +4.63
+     top: prb_   output hold    356     118.48     121.55      +3.07        +4.83
+     top: prb_   output setup   356     290.57     290.57      +0.00        -2.04
+     top: req_   input  hold    341      33.55      30.96      -2.59        -2.59
+     top: req_   input  setup   341     108.20     111.05      +2.85        +2.86
+     top: req_   output hold      1     137.06     141.24      +4.18        +4.18
+     top: req_   output setup     1     342.98     341.59      -1.39        -1.39
+     top: res_   input  hold      1      73.01      72.01      -1.00        -1.00
+     top: res_   input  setup     1     195.57     198.41      +2.84        +2.84
+     top: res_   output hold    269      84.34      87.52      +3.18        +4.80
+     top: res_   output setup   269     392.89     393.73      +0.84        -2.01
+     top: ret_   input  hold    336      37.92      38.47      +0.55        -2.30
+     top: ret_   input  setup   336     336.63     339.47      +2.84        +2.85
+     top: ring_  input  hold     29      52.64      52.00      -0.64        -0.65
+     top: ring_  input  setup    29    5794.72    5796.98      +2.26        +2.27
+     top: ring_  output hold     28     145.75     148.41      +2.66        +2.69
+     top: ring_  output setup    28    5675.51    5674.90      -0.61        -0.61
+     top: scan_  input  hold     17      35.35      35.40      +0.05        +0.86
+     top: scan_  input  setup    17     382.45     385.29      +2.84        +2.85
+     top: scan_  output hold     17      84.72      87.92      +3.20        +5.20
+     top: scan_  output setup    17     478.34     476.07      -2.27        -2.35
+     top: every port within 8.0 ps of the flat block at SS
    accept: PASS liberty ss: every port's setup and hold slack within 8.0 ps of the flat block
+   accept: running flat_ff
+     flat: read aniso.v, aniso_ff.spef and aniso.func.sdc
+     flat: clk budgets count from u_front.u_queue.head_request[151]$_DFF_P_/CLK, late 200.35 ps, early 173.84 ps
+     flat: ring_clk budgets count from u_ring.u_node.first_data[7]$_DFF_P_/CLK, late 94.30 ps, early 82.28 ps
+     flat: wrote the slack of every port
+   accept: running top_ff
+     top: 53 ports in top_ff.v
+     top: read aniso_ff.lib
+     top: group  ports  check count       flat      model difference largest port
+     top: l1_    input  hold    273      30.65      29.29      -1.36        -2.94
+     top: l1_    input  setup   273     277.59     277.50      -0.09        +2.41
+     top: l1_    output hold    273      36.85      39.33      +2.48        +3.74
+     top: l1_    output setup   273     424.21     422.88      -1.33        -2.85
+     top: prb_   input  hold      1      12.51       9.67      -2.84        -2.84
+     top: prb_   input  setup     1     478.52     482.21      +3.69        +3.69
+     top: prb_   output hold    356      54.88      57.18      +2.30        +3.56
+     top: prb_   output setup   356     481.83     480.81      -1.02        -2.60
+     top: req_   input  hold    341       9.86       7.12      -2.74        -2.74
+     top: req_   input  setup   341     332.71     335.12      +2.41        +2.42
+     top: req_   output hold      1      69.33      72.31      +2.98        +2.98
+     top: req_   output setup     1     470.49     468.38      -2.11        -2.11
+     top: res_   input  hold      1      30.17      27.57      -2.60        -2.60
+     top: res_   input  setup     1     382.77     385.20      +2.43        +2.43
+     top: res_   output hold    269      37.31      39.76      +2.45        +3.51
+     top: res_   output setup   269     504.05     502.54      -1.51        -2.59
+     top: ret_   input  hold    336       0.44      -0.86      -1.30        -2.66
+     top: ret_   input  setup   336     496.71     499.12      +2.41        +3.66
+     top: ring_  input  hold     29      18.59      16.96      -1.63        -1.72
+     top: ring_  input  setup    29    5876.67    5878.97      +2.30        +2.32
+     top: ring_  output hold     28      72.79      75.14      +2.35        +2.38
+     top: ring_  output setup    28    5824.12    5822.53      -1.59        -1.69
+     top: scan_  input  hold     17      10.84       9.61      -1.23        -1.66
+     top: scan_  input  setup    17     531.87     534.29      +2.42        +2.43
+     top: scan_  output hold     17      37.82      40.21      +2.39        +3.81
+     top: scan_  output setup    17     567.71     564.87      -2.84        -2.84
+     top: every port within 8.0 ps of the flat block at FF
    accept: PASS liberty ff: every port's setup and hold slack within 8.0 ps of the flat block
    accept: self-test: aniso_ss.lib less one setup arc, 999 arcs before, 998 after
+   accept: running self_test_lib
    accept: PASS self-test liberty: the model less one arc fails
+   accept: running self_test_sdc
    accept: PASS self-test sdc: the constraints less one output delay fail
+   accept: running self_test_lef
    accept: PASS self-test lef: the abstract less its M7 obstruction fails
+   accept: summary
    accept: PASS
 
-Its port-group tables at SS and FF are those of route-8, line for line
-(the logs ``lef.log``, ``sdc_func.log``, ``sdc_shift.log``, ``top_ss.log``
-and ``top_ff.log`` are equal but for times), and the integration guide
-gives them. The thinnest group is the same:
-
-::
-
-   top: group  ports  check count       flat      model difference largest port
-   top: ret_   input  hold    336       0.44      -0.86      -1.30        -2.66
-   top: every port within 8.0 ps of the flat block at FF
+The acceptance's ten step logs (``lef``, ``sdc_func``, ``sdc_shift``,
+``flat_ss``, ``flat_ff``, ``top_ss``, ``top_ff`` and the three
+self-tests) equal route-8's, lines with times set aside, and the integration guide gives the port-group tables. The
+thinnest group is the ``ret_`` inputs' hold at FF: +0.44 ps flat, -0.86 ps
+on the model.
 
 Release bars (``make signoff-release``)
 ---------------------------------------
