@@ -100,7 +100,7 @@ route-8 (3cb5eac, whose design and flow files are the same):
      - SHA-256 of the files
      - equal in all three builds
    * - Global-route database
-     - SHA-256, guides, stage log without its times
+     - SHA-256, guides (``cmp``), stage log without its times (``diff``)
      - the databases differ in 1,062 (route-8 against release-1.0) and
        1,325 (rebuild-1 against release-1.0) of 103.7 million bytes; the
        route guides and the logs are equal
@@ -127,7 +127,7 @@ route-8 (3cb5eac, whose design and flow files are the same):
      - equal but for the RTL simulation's time (12.1 against 8.7 s)
 
 The views repeat: the Liberty figures of two builds of one commit agree
-exactly, within the 1% or 0.5 ps that the ``[[rebuilt]]`` entry allows.
+exactly, where the ``[[rebuilt]]`` check allows 1% or 0.5 ps.
 
 Sign-off (``make signoff``)
 ---------------------------
