@@ -99,7 +99,7 @@ $(PLACED_ODB): $(FLOW_BUILD)/keys/place.key
 
 # scan chains stitched by placement
 $(FLOW_BUILD)/keys/chains.key: $(PLACED_ODB) FORCE
-	$(call flow_key,$< $(FLOW_COMMON) flow/chains.tcl)
+	$(call flow_key,$< $(FLOW_COMMON) flow/scan_order.tcl flow/chains.tcl)
 $(FLOW_BUILD)/3_1_chains.odb: $(FLOW_BUILD)/keys/chains.key
 	$(FLOW_STAGE) chains $(FLOW_OPENROAD) flow/chains.tcl
 
