@@ -33,9 +33,11 @@ scan-sim: $(FLOW_BUILD)/3_1_chains.odb
 xcheck: $(FLOW_BUILD)/synth/aniso.v
 	scripts/xcheck_sim.sh
 
-# scan shift through every chain of the database after the ECO round
+# scan shift through every chain of the database after the ECO round, in
+# the order that the tree stage gave the chains on its leaves
 scan-sim-final: $(FLOW_BUILD)/7_eco_final.odb
-	SCAN_SIM_ODB=$(FLOW_BUILD)/7_eco_final.odb SCAN_SIM_WORK=build/scan_sim_final scripts/scan_shift_sim.sh
+	SCAN_SIM_ODB=$(FLOW_BUILD)/7_eco_final.odb SCAN_SIM_WORK=build/scan_sim_final \
+	  scripts/scan_shift_sim.sh "" $(FLOW_BUILD)/reports/scan_chains_tree.txt
 
 # whole sign-off: the command on the final layout, the project's own scan
 # shift and four-state simulations, the floorplan check, the hand-off views

@@ -195,80 +195,134 @@ branch that already runs there, and the flop's own clock pin sees a short
 net.
 
 Hold is repaired at both corners, with the LVT delay cells (HB1xp67 to
-HB4xp67) allowed. The margins come from the shift between each stage's
-estimate and the extracted block, measured on route-4's databases (first
-two rows) and route-7's (last row) at FF for the endpoints that the
-estimate put within 30 or 40 ps of a miss:
+HB4xp67) allowed, to a margin for each class of path, since the classes
+lose different amounts to routing. Run hold-1 measured release 1.0's
+databases at FF by class: after the tree (placement estimate), after global
+route (the global-route estimate) and after extraction. An endpoint's class
+is that of its worst hold path; a scan hop is on one leaf when the flop
+that drives the SI pin is clocked by the same leaf net. The shift from the
+global route to the extraction, over the endpoints within 60 ps:
 
 .. list-table::
    :header-rows: 1
 
-   * - From
-     - To
+   * - Class
      - Endpoints
+     - Worst
      - 1st percentile
      - 5th percentile
      - Median
-   * - Tree, placement estimate
-     - Global route estimate
-     - 9,831
-     - -14.8 ps
-     - -8.4 ps
-     - +2.4 ps
-   * - Global route estimate
-     - Extracted routed block
-     - 8,888
-     - -17.3 ps
-     - -9.8 ps
-     - -0.4 ps
-   * - Global route of route-7's database
-     - Route-7's extracted routed block
-     - 6,679
-     - -6.7 ps
-     - -3.5 ps
-     - -0.4 ps
+   * - Scan hop on one leaf
+     - 4,060
+     - -10.0 ps
+     - -3.3 ps
+     - -2.3 ps
+     - -0.8 ps
+   * - Scan hop between leaves
+     - 6,240
+     - -15.2 ps
+     - -6.6 ps
+     - -3.8 ps
+     - -0.8 ps
+   * - Register to register
+     - 4,804
+     - -18.9 ps
+     - -7.5 ps
+     - -4.8 ps
+     - -1.4 ps
+   * - From ``ret_`` inputs
+     - 326
+     - -12.7 ps
+     - -10.2 ps
+     - -6.9 ps
+     - -1.6 ps
+   * - From ``req_`` inputs
+     - 1,677
+     - -14.3 ps
+     - -4.4 ps
+     - -1.4 ps
+     - +2.2 ps
+   * - From ``l1_``, ``prb_``, ``scan_in`` inputs
+     - 95
+     - -12.0 ps
+     - -10.7 ps
+     - -7.7 ps
+     - -2.4 ps
 
-The tree stage repairs hold to 15 ps, just above the 1st percentile of its
-shift. The global-route stage repaired hold to 20 ps in route-5 and route-6,
-but repair on global-route parasitics reroutes every net it changes as it
-goes, and in route-6 that margin cost about an hour of a 105-minute stage
-(35 minutes of hold repair, 28 of routing the moved cells again). Route-7
-repaired only the misses that its estimate showed: its extraction then
-read 11 endpoints under 5 ps at FF and one at -1.4 ps, an input path from
-``ret_valid[1]`` that the estimate had at +2.7 ps, and any miss starts an
-ECO round. The table's last row measures the shift again on route-7,
-from a global route of its saved database (not the stage's own estimate,
-which read that input path at +2.7 ps, against +7.5 ps on this route) to
-its extraction; that route put only 27 endpoints under 10 ps at FF, since
-the tree repairs to 15 ps. The global-route stage therefore repairs hold to
-10 ps, above the 1st percentile of the shift, which also leaves a block
-inside a flat top the few ps by which hold reads worse there. In route-8
-that left the input path from ``ret_data[40]`` to lane 0's
-``a0_data_q[40]`` at +9.7 ps or more on the estimate, +1.5 ps on the
-flow's extraction and +0.19 ps in sign-off, so the input paths at FF lose
-more to routing than the endpoints inside the block, and the block meets
-hold there with no margin for the top. It repairs slew with a 35% margin and capacitance with 30%. At 20%,
+From the tree to the global route the 1st percentile was -15.3 ps for the
+register class, -8.8 ps for hops between leaves and -4.5 ps for hops on
+one leaf. The tree reads the input paths low: their 1st percentile rose by
+6.3 ps (``ret_``) and 17.0 ps (``l1_``) at the global route, because the
+tree stage balances the port registers on a global route and then repairs
+on placement estimates. In release 1.0 the tree stage put 1,452 delay cells
+on input paths, 512 of them on ``l1_in_data``, whose paths then ended the
+flow 31.7 ps from a miss.
+
+The margins, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Tree stage
+     - Global-route stage
+     - Reason
+   * - Scan hop on one leaf
+     - 8
+     - 5
+     - 1.7 ps above the 1st percentile of its shift to extraction (-3.3 ps);
+       at the tree, 3.5 ps above the 1st percentile of its shift to the
+       global route (-4.5 ps)
+   * - Register, scan hops between leaves included
+     - 15
+     - 10
+     - above the 1st percentiles of the shifts (-15.3 ps to the global
+       route, -7.5 ps to extraction), as in release 1.0, which read 10.5 ps
+       at worst on this class after extraction
+   * - Input ports
+     - none
+     - 20
+     - the integration's +5 ps at FF, plus the 1.3 ps by which sign-off's
+       extraction reads the worst ``ret_`` path below the flow's, plus the
+       worst shift of a ``ret_`` path (-12.7 ps), is 19 ps; at the tree the
+       input paths are set aside, since the tree reads them low
+
+The repair (``repair_hold_classes``, ``flow/corners.tcl``) first takes every
+endpoint to the scan margin. A second pass sets the one-leaf SI pins aside
+and takes the rest to the register margin, with the minimum input delays
+read earlier by the port margin's excess, so that the input paths reach
+theirs. The tree stage sets the paths from the input ports aside for its
+whole repair. These set-asides live only inside the repair passes: the
+constraints that every stage reports and that sign-off and the views read
+have no such exception, so each path is still timed in full.
+
+Repair on global-route parasitics reroutes each changed net as it goes: at
+20 ps for every class, route-6 spent 35 minutes in hold repair and 28 more
+routing the moved cells again, an hour of its 105-minute stage, so the
+global-route stage keeps the register class at 10 ps. The global-route
+stage repairs slew with a 35% margin and capacitance with 30%. At 20%,
 route-7's extraction read one output buffer's input at 321.1 ps (limit
 320) where the global-route estimate after repair had read 224.7 ps; over
 the 565 pins that this estimate put above 180 ps, the extraction read 1.13
 times the estimate at the 90th percentile, 1.23 at the 99th and 1.43 at
-worst, and 208 ps (320 less 35%) times 1.43 is 297 ps. Repair skips
-a driver whose other loadsRepair skips
-a driver whose other loads lack setup slack, as at a flop's QN that feeds its
+worst, and 208 ps (320 less 35%) times 1.43 is 297 ps. Repair skips a
+driver whose other loads lack setup slack, as at a flop's QN that feeds its
 own logic and the next flop's scan input, so every endpoint that still misses
-hold after the first pass gets an HB4xp67 in front of it, and repair runs
-again. Hold repair keeps 20 ps of setup slack on every path that it
-lengthens (10 ps in the ECO round), so that its delay cells go on the short
-branches of a cone rather than in front of a shared endpoint. In route-2,
-with no such margin, three delay cells sat on a write-data path of a bank
-macro, and routing took that path to -10 ps. Setup is repaired to +10 ps
-after the tree, +15 ps at global route and +10 ps in the ECO round.
+hold after the first pass gets an HB4xp67 in front of it (at the global
+route, every endpoint under the scan margin), and repair runs again. Hold
+repair keeps 20 ps of setup slack on every path that it lengthens (10 ps in
+the ECO round), so that its delay cells go on the short branches of a cone
+rather than in front of a shared endpoint. In route-2, with no such margin,
+three delay cells sat on a write-data path of a bank macro, and routing
+took that path to -10 ps. Setup is repaired to +10 ps after the tree,
++15 ps at global route and +10 ps in the ECO round.
 
-In route-2, 10,138 of the placed cells were delay cells from hold repair,
-nearly all inserted after the tree, and 5,820 of those drive only scan
-inputs, where a chain hop from one flop's QN to the next flop's SI has no
-logic.
-
+Release 1.0 ended with 8,575 delay cells, all HB4xp67 (8.6% of its placed
+cells, 875 um2, 1.12 mW of its 93.7 mW): 5,842 drove only scan inputs,
+1,256 sat on register paths and 1,477 on input paths. Its tree stage
+repaired every path to 15 ps and its global-route stage to 10 ps; with
+the chains stitched before the tree, 61% of its scan hops joined flops on
+different leaves.
 Each reset pin passes a two-flop synchronizer in its own domain, and every
 flop has a synchronous reset or none. The minimum lengths (32 ``clk`` cycles
 for ``rst_n``, 4 ``ring_clk`` cycles for ``ring_rst_n``) cover the
@@ -290,6 +344,35 @@ The chains are stitched after placement (``flow/chains.tcl``). The 10,373
 columns, so that a chain starts near the scan inputs on the west edge and ends
 near the scan outputs on the east edge. Chain 16 holds the 118 ``ring_clk``
 flops. Each SDFH hop inverts, so a chain inverts once per flop.
+
+The tree stage then orders the chains again on the tree's leaves
+(``leaf_chain_orders`` and ``restitch_chains`` in ``flow/scan_order.tcl``),
+before any hold repair and before the port registers are balanced, since
+that balancing counts the flops at the chains' ends. Stitched by location
+alone, 61% of release 1.0's hops joined flops on different leaves and 37%
+flops behind different clock gates, and their skew at FF made most of hold
+repair's work: 5,842 of its 8,575 delay cells drove only scan inputs (run
+hold-1). The leaves, taken from south to north by their centres, fill the
+16 ``clk`` chains to the same 648 or 649 flops, a leaf that crosses a
+chain's count being parted by height. Within a chain the leaves behind one
+clock gate follow each other, the gates' groups from west to east and the
+leaves of a group in a serpentine of their centres, and the flops of each
+leaf in a serpentine of their own; chain 16 is ordered the same way. A hop
+therefore leaves its leaf only between leaves and its gate only between
+gates. Reordering after the tree was chosen over grouping by clock gate at
+placement because the leaves exist only once the tree is built, and a hop
+on one leaf has no skew to repair: in the tree stage's database of run
+route-9, 9,289 of the 10,474 hops stay on one leaf (88.7%) and 10,316
+behind one gate (98.5%), against 4,093 and 6,571 in release 1.0 (9,606 stay
+on one leaf as ordered, before the port registers get clock buffers of
+their own). The chains' ports, clocks and
+lengths are unchanged; their wire, from one flop's centre to the next,
+rises from 18.6 mm to about 35 mm, since a chain now visits each leaf
+whole: about 2% more wire on a block that release 1.0 routed globally in
+789 mm. The tree stage writes the new order to
+``reports/scan_chains_tree.txt``, and ``make scan-sim-final`` checks it on
+the final database.
+
 ``scripts/scan_shift_sim.sh`` shifts a pseudo-random pattern through every
 chain of a netlist and fails on any wrong bit.
 

@@ -14,7 +14,7 @@ CTS_SOURCE_ODB = $(FLOW_BUILD)/3_1_chains.odb
 
 # clock tree and repair at SS and FF
 $(FLOW_BUILD)/keys/cts.key: $(CTS_SOURCE_ODB) FORCE
-	$(call flow_key,$(CTS_SOURCE_ODB) $(FLOW_PLANNED) flow/cts.tcl flow/corners.tcl)
+	$(call flow_key,$(CTS_SOURCE_ODB) $(FLOW_PLANNED) flow/scan_order.tcl flow/cts.tcl flow/corners.tcl)
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/keys/cts.key
 	$(FLOW_STAGE) cts $(FLOW_OPENROAD) flow/cts.tcl
 

@@ -294,3 +294,91 @@ proc clock_slew_repair {stage limit} {
   }
   puts "$stage: $fixed clock drivers strengthened for sink slew above $limit ps at SS, $left left"
 }
+
+# Read the constraints with every minimum input delay the given number of
+# ps earlier, which asks hold repair for that much more margin on the paths
+# from the input ports; sign-off and the views read the constraints as they
+# are. Each such delay must have its value just before its port list.
+proc read_constraints_shifted {input_hold_shift} {
+  rename set_input_delay ::flow_plain_set_input_delay
+  proc set_input_delay {args} [string map [list SHIFT $input_hold_shift] {
+    if {"-min" in $args} {
+      set value [lindex $args end-1]
+      if {![string is double -strict $value]} {
+        error "constraints: set_input_delay $args has no value before its ports"
+      }
+      set args [lreplace $args end-1 end-1 [expr {$value - SHIFT}]]
+    }
+    ::flow_plain_set_input_delay {*}$args
+  }]
+  set status [catch {read_constraints} message]
+  rename set_input_delay {}
+  rename ::flow_plain_set_input_delay set_input_delay
+  if {$status} {
+    error $message
+  }
+}
+
+# The SI pins whose scan hop stays on one clock leaf net: the flop that
+# drives the pin, through any buffers and delay cells, is clocked by the
+# same net. Their clocks arrive together, so routing moves their hold
+# little (doc/plan.rst, Hold).
+proc same_leaf_scan_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SI] getNet]
+    set source NULL
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+      }
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      if {[regexp {^(HB|BUF)} [[$cell getMaster] getName]]} {
+        set net [[$cell findITerm A] getNet]
+        continue
+      }
+      set source $cell
+      break
+    }
+    if {$source eq "NULL" || ![string match SDFH* [[$source getMaster] getName]]} continue
+    if {[[$source findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet]} {
+      set name [string map {\\ {}} [$inst getName]]/SI
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        error "same_leaf_scan_pins: the timer has no pin $name"
+      }
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Repair hold at both corners to a margin for each class of path, since the
+# classes lose different amounts to routing (doc/plan.rst, Hold). margins
+# is a dict of scan (a scan hop on one leaf net), register (from a register
+# or macro to any other pin) and port (from an input port); the scan margin
+# must be the smallest and the port margin the largest. The first pass
+# repairs every endpoint to the scan margin. The second sets the paths into
+# the one-leaf SI pins aside for that pass only and repairs the rest to the
+# register margin, with the minimum input delays read earlier by the port
+# margin's excess, so that the paths from the ports reach theirs. The
+# constraints are then read as they are.
+proc repair_hold_classes {margins setup_margin} {
+  set scan [dict get $margins scan]
+  set register [dict get $margins register]
+  set port [dict get $margins port]
+  if {$scan > $register || $register > $port} {
+    error "repair_hold_classes: margins must rise from scan to register to port: $margins"
+  }
+  repair_timing -hold -hold_margin $scan -setup_margin $setup_margin
+  set scan_pins [same_leaf_scan_pins]
+  puts "repair_hold_classes: [llength $scan_pins] scan inputs on one leaf net at $scan ps, the rest at $register ps, input ports at $port ps"
+  read_constraints_shifted [expr {$port - $register}]
+  set_false_path -hold -to $scan_pins
+  repair_timing -hold -hold_margin $register -setup_margin $setup_margin
+  unset_path_exceptions -hold -to $scan_pins
+  read_constraints
+}

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/scan_order.tcl
 
 # The tree starts from the stitched chains, and stops without them.
 set source_odb $flow_build/3_1_chains.odb
@@ -303,6 +304,19 @@ proc split_far_sinks {gap} {
 }
 split_far_sinks 17
 
+# Reorder the scan chains on the tree's leaves. The chains were stitched by
+# location after placement, before the tree, so many hops joined flops on
+# different leaves and behind different clock gates, and their skew at FF
+# made hold repair's largest share: in route-2, 5,820 of the 10,138 delay
+# cells drove only scan inputs. Each chain now takes whole leaves where its
+# count allows, the leaves behind one clock gate one after another, so a hop
+# leaves its leaf only between leaves, and its gate only between gates. The
+# 17 chains keep their ports, clocks and lengths. This comes before the port
+# registers are balanced, which counts the flops at the chains' ends.
+leaf_chain_orders chain_order
+restitch_chains chain_order
+write_chain_report chain_order $flow_build/reports/scan_chains_tree.txt $flow_build/4_cts.odb flow/cts.tcl
+
 # Give each register file an LVT BUFx12 of its own beside its pins, which
 # drives its two clock pins: with the leaf driver's size (BUFx8) the 18
 # macro clock pins were the block's slowest, 69 to 72 ps at SS on the
@@ -490,14 +504,18 @@ save_stage $flow_build/4_cts_tree.odb
 # delay cells go on the short branches: with no setup margin, route-2 had
 # three of them on a write-data path of the bank macro, which routing then
 # took 10 ps below zero.
+set cts_hold_margins {scan 8 register 15 port 15}
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 free_hold_cells
-repair_timing -hold -hold_margin 15 -setup_margin 20
+set input_ports [all_inputs -no_clocks]
+set_false_path -hold -from $input_ports
+repair_hold_classes $cts_hold_margins 20
 report_corners cts_hold_repair
 
 # pad what repair left, then repair again
 pad_hold_endpoints cts 0 80 HB4xp67_ASAP7_75t_L
-repair_timing -hold -hold_margin 15 -setup_margin 20
+repair_hold_classes $cts_hold_margins 20
+unset_path_exceptions -hold -from $input_ports
 detailed_placement
 optimize_mirroring
 

@@ -53,11 +53,12 @@ if {$step eq "global"} {
   # global-route parasitics reroutes each changed net as it goes: at a hold
   # margin of 20 ps, run route-6 spent 35 minutes in hold repair and 28
   # more routing the moved cells again, an hour of its 105-minute stage.
+  set grt_hold_margins {scan 5 register 10 port 20}
   repair_timing -setup -setup_margin 15 -skip_last_gasp
   free_hold_cells
-  repair_timing -hold -hold_margin 10 -setup_margin 20
-  pad_hold_endpoints grt 10 80 HB4xp67_ASAP7_75t_L
-  repair_timing -hold -hold_margin 10 -setup_margin 20
+  repair_hold_classes $grt_hold_margins 20
+  pad_hold_endpoints grt [dict get $grt_hold_margins scan] 80 HB4xp67_ASAP7_75t_L
+  repair_hold_classes $grt_hold_margins 20
   detailed_placement
   global_route -end_incremental \
     -congestion_report_file $flow_build/reports/5_1_congestion_timing.rpt

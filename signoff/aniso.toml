@@ -22,6 +22,12 @@ sdc = ["constraints/aniso.shift.sdc"]
 [power]
 workload = "test=isotropic"
 
+# Power at TT on the isotropic workload may not rise above release 1.0's
+# 93.7 mW while hold repair's share is recovered.
+[[goal]]
+figure = "power_mw"
+max = 93.7
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
