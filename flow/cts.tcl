@@ -496,14 +496,20 @@ report_clock_pin_slew cts_tree 55
 
 save_stage $flow_build/4_cts_tree.odb
 
-# Repair setup at SS, then hold at both corners. The hold margin of 15 ps
-# covers the shift from the placement estimate to the global route, which
-# took 1% of route-4's endpoints within 30 ps of a hold miss at FF 14.8 ps
-# closer to it. Hold repair
-# keeps 20 ps of setup slack on every path that it lengthens, so that its
-# delay cells go on the short branches: with no setup margin, route-2 had
-# three of them on a write-data path of the bank macro, which routing then
-# took 10 ps below zero.
+# Repair setup at SS, then hold at both corners, each class of path to its
+# own margin (doc/plan.rst, Hold; run hold-1): a scan hop on one leaf to
+# 8 ps, above the 1st percentile of its shift to the global route (-4.5 ps),
+# and every other register path to 15 ps, above that of the register class
+# (-15.3 ps). The paths from the input ports are set aside here and left to
+# the global-route stage: this stage balanced the port registers on a
+# global route but repairs on placement estimates, which read the input
+# paths low (the 1st percentile rose by 6.3 ps for ret_ and 17.0 ps for l1_
+# at the global route), and in release 1.0 it put 1,452 delay cells on them,
+# 512 on l1_in_data, whose paths then ended the flow 31.7 ps from a miss.
+# Hold repair keeps 20 ps of setup slack on every path that it lengthens,
+# so that its delay cells go on the short branches: with no setup margin,
+# route-2 had three of them on a write-data path of the bank macro, which
+# routing then took 10 ps below zero.
 set cts_hold_margins {scan 8 register 15 port 15}
 repair_timing -setup -setup_margin 10 -skip_last_gasp
 free_hold_cells

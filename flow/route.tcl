@@ -40,19 +40,18 @@ if {$step eq "global"} {
 
   estimate_parasitics -global_routing
   global_route -start_incremental
-  # Setup is repaired to 15 ps and hold to 10 ps, keeping 20 ps of setup
-  # slack on the paths that hold repair lengthens. With no hold margin here,
-  # route-7's extraction found 11 endpoints under 5 ps at FF and one at
-  # -1.4 ps (an input path, +2.7 ps on this estimate), each enough to start
-  # an ECO round. From a global route of route-7's saved database to its
-  # extraction, hold at FF moved by -0.4 ps at the median, -3.5 ps at the
-  # 5th percentile, -6.7 ps at the 1st and -17.6 ps at worst, over the
-  # 6,679 endpoints within 30 ps, and that route put only 27 endpoints
-  # under 10 ps, since the tree stage repairs to 15 ps. A block inside a
-  # flat top also reads hold a few ps worse than alone. Repair on
-  # global-route parasitics reroutes each changed net as it goes: at a hold
-  # margin of 20 ps, run route-6 spent 35 minutes in hold repair and 28
-  # more routing the moved cells again, an hour of its 105-minute stage.
+  # Setup is repaired to 15 ps, and hold at both corners to a margin for
+  # each class of path (doc/plan.rst, Hold; run hold-1), keeping 20 ps of
+  # setup slack on the paths that hold repair lengthens. On release 1.0,
+  # hold at FF moved from this stage's estimate to the extraction by -3.3 ps
+  # at the 1st percentile for scan hops on one leaf (repaired to 5 ps), by
+  # -7.5 ps for the register class (10 ps) and by up to -12.7 ps on the
+  # ret_ inputs, and sign-off read the worst of those 1.3 ps below the
+  # flow's extraction; the input ports are repaired to 20 ps, so that they
+  # end with the +5 ps that the integration asks at FF. Repair on
+  # global-route parasitics reroutes each changed net as it goes: at 20 ps
+  # for every path, run route-6 spent 35 minutes in hold repair and 28 more
+  # routing the moved cells again, an hour of its 105-minute stage.
   set grt_hold_margins {scan 5 register 10 port 20}
   repair_timing -setup -setup_margin 15 -skip_last_gasp
   free_hold_cells
