@@ -418,13 +418,55 @@ model is optimistic by up to 4.6 ps for setup at the block's inputs and
 up to 5.2 ps for hold at its outputs (both at SS), so keep 8 ps of margin
 on those paths.
 
-Note that hold at the ``ret_*`` inputs at FF has no margin. With the
-specification's driver and a minimum input delay of 0, the flat block reads
-+0.44 ps there and the model -0.86 ps (within the tolerance, the model's
-driver being slower), and sign-off reads +0.19 ps on ``ret_data[40]`` to
-lane 0's ``a0_data_q[40]``. Any return arriving earlier than the budget's
-zero, or a top-level clock to the block later than the top's own
-registers, fails hold on these ports.
+Hold at the inputs at FF. Release 1.0 left the ``ret_*`` inputs no
+margin: with the specification's driver and a minimum input delay of 0, its
+flat block read +0.44 ps there and its model -0.86 ps, and sign-off read
++0.19 ps on ``ret_data[40]`` to lane 0's ``a0_data_q[40]``. The flow of
+release 1.1 repairs the paths from the input ports to 20 ps at global route
+(see the plan's Hold section). The views of run route-9, which has that
+flow, gave the top these margins at FF, the worst port of each group, in
+ps (the views' acceptance, in the same terms as the table below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flat block
+     - Liberty model
+     - Release 1.0, flat / model
+   * - ``ret_``
+     - 13.50
+     - 12.12
+     - 0.44 / -0.86
+   * - ``req_``
+     - 15.16
+     - 13.61
+     - 9.86 / 7.12
+   * - ``prb_``
+     - 13.24
+     - 10.23
+     - 12.51 / 9.67
+   * - ``res_``
+     - 33.16
+     - 30.33
+     - 30.17 / 27.57
+   * - ``l1_``
+     - 30.56
+     - 29.20
+     - 30.65 / 29.29
+   * - ``ring_``
+     - 19.15
+     - 17.95
+     - 18.59 / 16.96
+   * - ``scan_``
+     - 10.31
+     - 9.08
+     - 10.84 / 9.61
+
+This is the margin that your own early arrivals and any lateness of your
+clock at the block's pin may take, on top of the budgets above. Until
+release 1.1 is made, the committed views are release 1.0's, with the
+margins of its column.
 
 The acceptance of the route-8 views passed every check, and each self-test
 failed as it should: the SS model less the setup arc of ``l1_in_valid``

@@ -62,6 +62,19 @@ if {$step eq "global"} {
   global_route -end_incremental \
     -congestion_report_file $flow_build/reports/5_1_congestion_timing.rpt
 
+  # Recover the setup that the hold repair cost, keeping its delay cells.
+  # In route-9 setup read +15.0 ps after its repair and -12.0 ps once the
+  # 1,755 delay cells of the hold repair were placed and routed (lane 0's
+  # a2_product_q, from a0_count_q, whose launching clock arrives 71 ps after
+  # the capturing one), and the extraction read -10.0 ps, which took an ECO
+  # round. On route-9's tree database (run grt-1) this pass resized 51 cells
+  # and took setup to +9.8 ps at the stage's end, hold unchanged at +8.2 ps.
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 10 -skip_last_gasp -skip_buffer_removal
+  detailed_placement
+  global_route -end_incremental
+
   # checks
   global_connect
   check_placement -verbose
