@@ -315,7 +315,12 @@ the ECO round), so that its delay cells go on the short branches of a cone
 rather than in front of a shared endpoint. In route-2, with no such margin,
 three delay cells sat on a write-data path of a bank macro, and routing
 took that path to -10 ps. Setup is repaired to +10 ps after the tree,
-+15 ps at global route and +10 ps in the ECO round.
++15 ps at global route and +10 ps in the ECO round. The global-route stage
+then repairs setup once more, to +10 ps and keeping every buffer, after its
+hold repair: in route-9 the 1,755 delay cells that the hold repair placed
+and routed there took setup from +15.0 ps to -12.0 ps on lane 0's
+``a2_product_q``, the extraction read -10.0 ps, and an ECO round was
+needed; the extra pass took the same database to +9.8 ps (trial grt-1).
 
 Release 1.0 ended with 8,575 delay cells, all HB4xp67 (8.6% of its placed
 cells, 875 um2, 1.12 mW of its 93.7 mW): 5,842 drove only scan inputs,

@@ -223,6 +223,30 @@ are at SS (0.63 V, 100 C) with the ``func`` constraints at 1.176 ns.
      - 0 router violations
      - n/a
      - ``release-1.0.rst``
+   * - hold-1
+     - a5ad3f3
+     - measurement of release-1.0's databases: hold at FF by path class
+       after the tree, global route and extraction; delay cells by class
+       with area and power; scan hops on one leaf and behind one gate
+     - n/a
+     - n/a
+     - +1.49 FF (flow's extraction)
+     - n/a
+     - n/a
+     - 8,575 delay cells, 875 um2
+     - ``hold-1.rst``
+   * - route-9
+     - 585b94e
+     - tree to an ECO database from release-1.0's stitched chains: chains
+       on the tree's leaves, hold margins by class; one ECO round (setup
+       -10.0 ps at SS after routing)
+     - ROUTE9_SETUP
+     - 0.0
+     - ROUTE9_HOLD
+     - 0
+     - 0 router violations after routing and after the ECO round
+     - 12,552 um2 of cells, 3,471 delay cells
+     - ``route-9.rst``
 
 lanes-1 is ``make lanes`` (``tb/run_lanes.sh``), which builds the bench
 against copies of the top with ``PROBE_LANES`` set to 2 and 3. Both runs

@@ -35,7 +35,15 @@ failing test.
 
 ## Targets and results
 
-Release 1.0 is commit e2ff31a, and the block is signed off at it. In run
+Release 1.0 is commit e2ff31a, and the block is signed off at it. Release
+1.1, which recovers the area and power that hold repair took and gives the
+input ports a hold margin at FF, is not made yet: its flow is in place (the
+scan chains are ordered on the clock tree's leaves, and hold is repaired to
+a margin for each class of path, as the plan's Hold and Scan sections
+describe), and run route-9 (`runs/route-9.rst`) has taken it through the
+tree, routing and an ECO round; the clean-clone and `--release` runs are
+still to come. The release 1.1 targets against release 1.0 are in the
+second table below. Everything else in this section is release 1.0's. In run
 release-1.0 (`runs/release-1.0.rst`), `make -k -j 2 signoff` in a clean
 clone of e2ff31a beside the checkout, with an empty build, ended SIGNOFF
 PASS (30 passed, among them `lock`, `rebuilt` and `record`, and 3 of 3
@@ -79,6 +87,25 @@ come from the runs named in the last column, with their commits;
 | Die area, outline fixed at RTL freeze | at most 28,420 um2 | 28,420 um2 | release-1.0 (e2ff31a) |
 | Hand-off views accepted as the top owner uses them | LEF, both SDC and both Liberty views pass | all pass, each check seen to fail on a spoiled view; Liberty within 8 ps of the flat block's port slack | release-1.0 (e2ff31a) |
 | Power on the isotropic workload | reported | 93.7 mW at TT | release-1.0 (e2ff31a) |
+
+Release 1.1's targets, against release 1.0, with run route-9's figures
+(commit 585b94e, whose stages are those of the current commit but for
+comments). Route-9 has not run the whole sign-off: its figures are the
+flow's own extraction after the ECO round and, where the row says so, a
+sign-off run limited to the timing, clock, electrical and power checks on
+its final database (SIGNOFF PARTIAL).
+
+| Target | Release 1.1 target | Release 1.0 (e2ff31a) | Route-9 (585b94e) |
+|---|---|---|---|
+| HB delay cells on the final database | at most 4,000 | 8,575 | 3,471 (met) |
+| Placed cells, fill and taps aside | at most 97,000 | 100,240 | 95,190 (met) |
+| Cell area | | 13,068 um2 | 12,552 um2 |
+| Power at TT, isotropic workload | at most 93.7 mW | 93.7 mW | ROUTE9_POWER |
+| Delay cells' own power (sign-off's power by instance) | at most half of release 1.0's | 1.121 mW | ROUTE9_HBPOWER |
+| Hold at FF, each input port group | +5 ps flat, +3 ps on the Liberty model | `ret_` +0.44 flat, -0.86 model | ROUTE9_PORTS |
+| Setup at SS, both modes | not negative, TNS 0 | +18.6 ps | ROUTE9_SETUP_README |
+| Hold at SS, TT and FF, both modes | not negative | +29.8, +14.9, +0.19 ps | ROUTE9_HOLD_README |
+| Tree and global-route stage times | | 1,943 s and 2,076 s | 1,742 s and 2,824 s |
 
 Synthesis gave 81,543 cells at `PROBE_LANES` = 2, 86,359 at 3 and 85,577 at 4
 (commit b0ef6fd, `make synth-lanes`). The planned size of about 50,000 cells
@@ -157,14 +184,29 @@ signoff/aniso.toml` counts as signed off.
 
 ## Open items
 
-- Hold at FF passes by 0.19 ps, on the input path from `ret_data[40]` to
-  lane 0's `a0_data_q[40]` (route-8 and release-1.0). Sign-off reads these input paths
-  about 1 ps worse than the flow's extraction, and a block inside a flat
-  top reads hold a few ps worse than alone, so the top owner has no hold
-  margin on that port group: the views' acceptance read the `ret_` inputs
-  at +0.44 ps flat and -0.86 ps on the Liberty model at FF (within its
-  8 ps tolerance). The global-route stage repairs hold to 10 ps on its
-  estimate, and this endpoint lost about 8 ps to routing.
+- Release 1.1 is not made. Its flow is committed, and run route-9 took it
+  to an ECO database, views that passed their acceptance and a sign-off
+  run, but its clean-clone `make signoff` and `make signoff-release` runs
+  have not been made. Until then `views/` and `runs/signoff.csv` are
+  release 1.0's, so `make signoff` at this commit fails the `rebuilt`
+  check on the two Liberty views (the LEF is unchanged), and its figures
+  are compared with release 1.0's record. The global-route stage has a
+  setup recovery pass (run grt-1) that no whole run has used yet.
+- The delay cells' own power fell from 1.121 mW (release 1.0) to
+  0.723 mW in route-9 (sign-off's power report by instance, TT,
+  isotropic), 35% less, short of the target of half. 1,741 of route-9's
+  3,471 delay cells sit on input-port paths, and those toggle with the
+  port data: the registers that capture `l1_in_data` and `ret_data` are
+  clocked 16 to 18 ps after the mean arrival at FF (10 to 13 ps at SS) and
+  the input delays' reference register 12 ps before it, since their clock
+  gates hang on `clkbuf_leaf_13_clk`, whose long wires take 71.8 ps at FF.
+  Next step, untried: clock those gates earlier or on shorter wires.
+- Release 1.0's hold at FF passed by 0.19 ps on the input path from
+  `ret_data[40]` to lane 0's `a0_data_q[40]`, which left the top owner no
+  hold margin on that port group (+0.44 ps flat and -0.86 ps on the
+  Liberty model in the views' acceptance). Route-9's views read +13.50 ps
+  flat and +12.12 ps on the model there, and every input group at least
+  +10.31 and +9.08 ps (`doc/integration.rst`).
 - The ECO round's router has stopped with DRT-1231 on pins that the round
   did not touch (an SE pin twice in run eco-1, lane 1's `sum_q[6]` D in
   route-7), after its rows around each change were taken off; each retry
@@ -187,12 +229,17 @@ signoff/aniso.toml` counts as signed off.
   is held at 1, so the ECO stage's own check and the views' acceptance do
   not time the registers behind the gates in that mode (11,936 endpoints);
   sign-off times them. The Liberty views model the functional mode.
-- The block has 100,240 placed cells besides fill and taps on route-8's
-  final database, above the 100,000 planned cells of the limits; the size
-  check applies 1.5 times that plan to the synthesized netlist. 8,575 of
-  them are HB delay cells from hold repair, most of them inserted after
-  the tree, where repair to 15 ps started from 10,242 endpoints under that
-  margin at SS or FF.
+- Release 1.0 has 100,240 placed cells besides fill and taps, above the
+  100,000 planned cells of the limits (the size check applies 1.5 times
+  that plan to the synthesized netlist); 8,575 of them are HB delay cells.
+  Route-9 has 95,190, 3,471 of them delay cells.
+- The chains ordered on the tree's leaves have 35.4 mm of wire from flop to
+  flop (centre to centre), against 18.6 mm stitched by location, about 2%
+  of the block's wire.
+- One global route's estimate of the input paths differs from another's by
+  several ps: route-9's stage repaired the `ret_` paths to 20 ps on its
+  own estimate, and a fresh global route of its saved database read them
+  at 12.65 ps.
 - The port-register walk in `flow/corners.tcl` goes forward from the inputs
   and back from the outputs in two loops of the same shape, and two checks
   in `scripts/accept_views_lef.tcl` and one in `scripts/accept_views_top.tcl`
