@@ -155,3 +155,91 @@ after them. The pass found 12 endpoints under 10 ps, resized 51 cells, and
 the stage ended at +9.78 ps of setup (TNS 0) and +8.23 ps of hold at FF on
 its estimate. The pass is in ``flow/route.tcl`` from the commit after
 521b180; no whole run has used it yet.
+
+Hold and delay cells after extraction
+-------------------------------------
+
+``hold_classes.tcl`` on the ECO database with the flow's extraction and
+the power by instance of route-9's sign-off run (TT, ``test=isotropic``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay cells
+     - Route-9
+     - Power (mW)
+     - Release 1.0
+     - Power (mW)
+   * - Driving only scan inputs
+     - 618
+     - 0.066
+     - 5,842
+     - 0.444
+   * - Register paths
+     - 1,112
+     - 0.145
+     - 1,256
+     - 0.188
+   * - Input-port paths
+     - 1,741
+     - 0.512
+     - 1,477
+     - 0.489
+   * - All
+     - 3,471 (354 um2)
+     - 0.723
+     - 8,575 (875 um2)
+     - 1.121
+
+Worst hold at FF by class on the flow's extraction, in ps: scan hops on one
+leaf 10.01, between leaves 10.13, register 11.87, ``ret_`` 10.23, ``req_``
+11.88, ``prb_`` 9.97, ``scan_in`` 7.04, ``ring_`` 19.54, ``l1_`` 27.29
+(release 1.0: 10.63, 3.67, 10.49, 1.49, 10.92, 13.56, 11.90, 19.86,
+31.71). From the global route (a fresh route of the saved database) to the
+extraction the 1st percentile of the shift was -3.65 ps for scan hops on
+one leaf, -6.62 ps between leaves, -8.05 ps for the register class and
+-12.17 ps for ``ret_``, close to run hold-1's figures.
+
+Sign-off
+--------
+
+``signoff run signoff/aniso.toml --only slack,clocks,electrical,power``
+on the final database, while the views were written: SIGNOFF PARTIAL, the
+four checks passed (electrical 13 of 13, slack 36 of 36, power 4 of 4,
+clocks). Its figures: power 93.44 mW at TT on the isotropic workload
+(release 1.0: 93.71); setup +8.22 ps at SS; hold +27.3, +16.6 and +10.0 ps
+at SS, TT and FF in both modes (release 1.0: +29.8, +14.9 and +0.19);
+clock-pin slew 40.2 ps; port registers within 40.7 ps of the mean arrival.
+
+The whole sign-off run of ``make signoff`` (``SIGNOFF_FLAGS=--record``)
+then ran on the same build; its lines as far as it had come when this
+record was written are below. ``rebuilt`` fails as it must: the committed
+Liberty views are release 1.0's (the LEF is equal).
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   FAIL  rebuilt      1 of 3 items passed, 3 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 48 s
+   PASS  structure    6 of 6 items passed, 76 s
+   PASS  design       14 of 14 items passed, 78 s
+   PASS  placement    4 of 4 items passed, 84 s
+   PASS  grid         7 of 7 items passed, 130 s
+   PASS  bench        16 of 16 items passed, 145 s
+   PASS  crossings    5 of 5 items passed, 149 s
+   PASS  equiv        6 of 6 items passed, 194 s
+   PASS  coverage     3 of 3 items passed, 199 s
+   PASS  lvs          7 of 7 items passed, 435 s
+   PASS  rtl          6 of 6 items passed, 562 s
+   PASS  parasitics   3 of 3 items passed, 574 s
+   PASS  electrical   13 of 13 items passed, 574 s
+   PASS  slack        36 of 36 items passed, 577 s
+   PASS  corners      11 of 11 items passed, 578 s
+   PASS  macros       7 of 7 items passed, 581 s
+   PASS  power        4 of 4 items passed, 787 s
+   PASS  gatesim      24 of 24 items passed, 848 s
+   PASS  drc          3 of 3 items passed, 1120 s
+   PASS  mutants      2 of 2 items passed, 1287 s
+   PASS  ir           2 of 2 items passed, 1300 s

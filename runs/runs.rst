@@ -240,9 +240,9 @@ are at SS (0.63 V, 100 C) with the ``func`` constraints at 1.176 ns.
      - tree to an ECO database from release-1.0's stitched chains: chains
        on the tree's leaves, hold margins by class; one ECO round (setup
        -10.0 ps at SS after routing)
-     - ROUTE9_SETUP
+     - +8.22 (sign-off)
      - 0.0
-     - ROUTE9_HOLD
+     - +10.0 FF, +27.3 SS (sign-off)
      - 0
      - 0 router violations after routing and after the ECO round
      - 12,552 um2 of cells, 3,471 delay cells

@@ -41,8 +41,9 @@ input ports a hold margin at FF, is not made yet: its flow is in place (the
 scan chains are ordered on the clock tree's leaves, and hold is repaired to
 a margin for each class of path, as the plan's Hold and Scan sections
 describe), and run route-9 (`runs/route-9.rst`) has taken it through the
-tree, routing and an ECO round; the clean-clone and `--release` runs are
-still to come. The release 1.1 targets against release 1.0 are in the
+tree, routing, an ECO round, the views and their acceptance, and sign-off's
+timing, clock, electrical and power checks; the clean-clone and
+`--release` runs are still to come. The release 1.1 targets against release 1.0 are in the
 second table below. Everything else in this section is release 1.0's. In run
 release-1.0 (`runs/release-1.0.rst`), `make -k -j 2 signoff` in a clean
 clone of e2ff31a beside the checkout, with an empty build, ended SIGNOFF
@@ -90,21 +91,21 @@ come from the runs named in the last column, with their commits;
 
 Release 1.1's targets, against release 1.0, with run route-9's figures
 (commit 585b94e, whose stages are those of the current commit but for
-comments). Route-9 has not run the whole sign-off: its figures are the
-flow's own extraction after the ECO round and, where the row says so, a
-sign-off run limited to the timing, clock, electrical and power checks on
-its final database (SIGNOFF PARTIAL).
+comments). Where a row says sign-off, the figure comes from a sign-off run limited
+to the timing, clock, electrical and power checks on route-9's final
+database (SIGNOFF PARTIAL, all four passed); the input groups' hold comes
+from the acceptance of route-9's views.
 
 | Target | Release 1.1 target | Release 1.0 (e2ff31a) | Route-9 (585b94e) |
 |---|---|---|---|
 | HB delay cells on the final database | at most 4,000 | 8,575 | 3,471 (met) |
 | Placed cells, fill and taps aside | at most 97,000 | 100,240 | 95,190 (met) |
 | Cell area | | 13,068 um2 | 12,552 um2 |
-| Power at TT, isotropic workload | at most 93.7 mW | 93.7 mW | ROUTE9_POWER |
-| Delay cells' own power (sign-off's power by instance) | at most half of release 1.0's | 1.121 mW | ROUTE9_HBPOWER |
-| Hold at FF, each input port group | +5 ps flat, +3 ps on the Liberty model | `ret_` +0.44 flat, -0.86 model | ROUTE9_PORTS |
-| Setup at SS, both modes | not negative, TNS 0 | +18.6 ps | ROUTE9_SETUP_README |
-| Hold at SS, TT and FF, both modes | not negative | +29.8, +14.9, +0.19 ps | ROUTE9_HOLD_README |
+| Power at TT, isotropic workload | at most 93.7 mW | 93.7 mW | 93.44 mW, sign-off (met) |
+| Delay cells' own power (sign-off's power by instance) | at most half of release 1.0's | 1.121 mW | 0.723 mW, 35% less (missed: target 0.561 mW) |
+| Hold at FF, each input port group | +5 ps flat, +3 ps on the Liberty model | `ret_` +0.44 flat, -0.86 model | every group at least +10.31 flat and +9.08 model (`scan_`); `ret_` +13.50 and +12.12 (met) |
+| Setup at SS, both modes | not negative, TNS 0 | +18.6 ps | +8.22 ps, sign-off, after one ECO round (met) |
+| Hold at SS, TT and FF, both modes | not negative | +29.8, +14.9, +0.19 ps | +27.3, +16.6, +10.0 ps, sign-off (met) |
 | Tree and global-route stage times | | 1,943 s and 2,076 s | 1,742 s and 2,824 s |
 
 Synthesis gave 81,543 cells at `PROBE_LANES` = 2, 86,359 at 3 and 85,577 at 4
@@ -176,7 +177,7 @@ signoff/aniso.toml` counts as signed off.
 | `tests/` | The ring chain test, the scan and four-state benches and the ECO status test |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Synthesis settings and the OpenROAD stages |
-| `scripts/` | Flow reports and checks (band utilization, SLVT share, floorplan check, scan and four-state simulations, the views' acceptance) and a GDS digest that sets the files' dates aside |
+| `scripts/` | Flow reports and checks (band utilization, SLVT share, floorplan check, scan and four-state simulations, the views' acceptance), hold and delay cells by path class on any stage's database (`hold_classes.tcl`, `hold_shift.py`) and a GDS digest that sets the files' dates aside |
 | `signoff/` | The sign-off configuration and the specification's locked limits |
 | `doc/` | Plan, interface specification, integration guide for the top owner and design review |
 | `runs/` | The runs table, `signoff.csv` and a record of each run that decided something |
@@ -186,8 +187,9 @@ signoff/aniso.toml` counts as signed off.
 
 - Release 1.1 is not made. Its flow is committed, and run route-9 took it
   to an ECO database, views that passed their acceptance and a sign-off
-  run, but its clean-clone `make signoff` and `make signoff-release` runs
-  have not been made. Until then `views/` and `runs/signoff.csv` are
+  run of the timing, clock, electrical and power checks, but its
+  clean-clone `make signoff` and `make signoff-release` runs have not been
+  made. `tb/pending` lists the two checks that fail until then. Until then `views/` and `runs/signoff.csv` are
   release 1.0's, so `make signoff` at this commit fails the `rebuilt`
   check on the two Liberty views (the LEF is unchanged), and its figures
   are compared with release 1.0's record. The global-route stage has a
