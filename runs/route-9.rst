@@ -243,3 +243,11 @@ Liberty views are release 1.0's (the LEF is equal).
    PASS  drc          3 of 3 items passed, 1120 s
    PASS  mutants      2 of 2 items passed, 1287 s
    PASS  ir           2 of 2 items passed, 1300 s
+
+Picture
+-------
+
+``doc/images/aniso_route9.png`` is route-9's routed, filled ECO database,
+drawn by ``flow/image.tcl`` and reduced by the rule that makes
+``doc/images/aniso_routed.png`` (``make signoff`` in route-9's copy),
+and copied under this name; the README's picture stays release 1.0's.
