@@ -212,11 +212,14 @@ at SS, TT and FF in both modes (release 1.0: +29.8, +14.9 and +0.19);
 clock-pin slew 40.2 ps; port registers within 40.7 ps of the mean arrival.
 
 The whole sign-off run of ``make signoff`` (``SIGNOFF_FLAGS=--record``)
-then ran on the same build; its lines as far as it had come when this
-record was written are below. ``rebuilt`` fails as it must: the committed
-Liberty views are release 1.0's (the LEF is equal).
-
-::
+then ran on the same build, beside the views' acceptance and the shift
+simulation, and ended SIGNOFF FAIL with 28 checks passed and only
+``rebuilt`` failed, as it must: the committed Liberty views are release
+1.0's (the LEF is equal). Its goals passed, ``power_mw`` at most 93.7
+among them. Its record went to route-9's copy of ``runs/signoff.csv`` and
+is not committed, since the flow now has the setup recovery of grt-1. The
+shift simulation on the ECO database passed all 17 chains in the order
+that the tree stage wrote. The tool's lines::
 
    N/A   frozen       the configuration freezes nothing
    PASS  lock         3 of 3 items passed, 0 s
@@ -243,6 +246,17 @@ Liberty views are release 1.0's (the LEF is equal).
    PASS  drc          3 of 3 items passed, 1120 s
    PASS  mutants      2 of 2 items passed, 1287 s
    PASS  ir           2 of 2 items passed, 1300 s
+   PASS  routing      5 of 5 items passed, 1514 s
+   PASS  exceptions   3 of 3 items passed, 1800 s
+   PASS  constrained  19 of 19 items passed, 1801 s
+   PASS  clocks       16 of 16 items passed, 1802 s
+   PASS  sdc          21 of 21 items passed, 1806 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: bench_probes_per_cycle=4 bench_cycles=1297 bench_quads_per_cycle=1 bench_result_latency_max=826 bench_result_latency_mean=241.7 bench_skew_probes_per_cycle=4 synth_cells=85568 die_area_um2=28420 core_area_um2=26952 cell_area_um2=12552 wire_length_um=6.4044e+05 power_mw=93.439 period_ns=1.176 setup_slack_ns=0.008218 hold_slack_ns=0.010008 timed_endpoints=45210 exceptions=14 excepted_endpoints=108 max_delays_ns=11.176
+   SIGNOFF FAIL aniso (not signed off): 28 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults, record
 
 Picture
 -------

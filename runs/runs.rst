@@ -239,7 +239,8 @@ are at SS (0.63 V, 100 C) with the ``func`` constraints at 1.176 ns.
      - 585b94e
      - tree to an ECO database from release-1.0's stitched chains: chains
        on the tree's leaves, hold margins by class; one ECO round (setup
-       -10.0 ps at SS after routing)
+       -10.0 ps at SS after routing); SIGNOFF FAIL on ``rebuilt`` only
+       (28 passed), the committed views being release 1.0's
      - +8.22 (sign-off)
      - 0.0
      - +10.0 FF, +27.3 SS (sign-off)

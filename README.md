@@ -41,9 +41,10 @@ input ports a hold margin at FF, is not made yet: its flow is in place (the
 scan chains are ordered on the clock tree's leaves, and hold is repaired to
 a margin for each class of path, as the plan's Hold and Scan sections
 describe), and run route-9 (`runs/route-9.rst`) has taken it through the
-tree, routing, an ECO round, the views and their acceptance, and sign-off's
-timing, clock, electrical and power checks; the clean-clone and
-`--release` runs are still to come. The release 1.1 targets against release 1.0 are in the
+tree, routing, an ECO round, the views and their acceptance, and a whole
+sign-off run that failed only `rebuilt` (28 passed), since the committed
+views are still release 1.0's; the clean-clone and `--release` runs are
+still to come. The release 1.1 targets against release 1.0 are in the
 second table below. Everything else in this section is release 1.0's. In run
 release-1.0 (`runs/release-1.0.rst`), `make -k -j 2 signoff` in a clean
 clone of e2ff31a beside the checkout, with an empty build, ended SIGNOFF
@@ -186,9 +187,8 @@ signoff/aniso.toml` counts as signed off.
 ## Open items
 
 - Release 1.1 is not made. Its flow is committed, and run route-9 took it
-  to an ECO database, views that passed their acceptance and a sign-off
-  run of the timing, clock, electrical and power checks, but its
-  clean-clone `make signoff` and `make signoff-release` runs have not been
+  to an ECO database, views that passed their acceptance and a whole
+  sign-off run that failed only `rebuilt`, but its clean-clone `make signoff` and `make signoff-release` runs have not been
   made. `tb/pending` lists the two checks that fail until then. Until then `views/` and `runs/signoff.csv` are
   release 1.0's, so `make signoff` at this commit fails the `rebuilt`
   check on the two Liberty views (the LEF is unchanged), and its figures
