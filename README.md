@@ -35,16 +35,15 @@ failing test.
 
 ## Targets and results
 
-Release 1.0 is commit e2ff31a, and the block is signed off at it. Release
-1.1, which recovers the area and power that hold repair took and gives the
-input ports a hold margin at FF, is not made yet: its flow is in place (the
-scan chains are ordered on the clock tree's leaves, and hold is repaired to
-a margin for each class of path, as the plan's Hold and Scan sections
-describe), and run route-9 (`runs/route-9.rst`) has taken it through the
-tree, routing, an ECO round, the views and their acceptance, and a whole
-sign-off run that failed only `rebuilt` (28 passed), since the committed
-views are still release 1.0's; the clean-clone and `--release` runs are
-still to come. The release 1.1 targets against release 1.0 are in the
+Release 1.0 is commit e2ff31a, and the block is signed off at it. This
+commit is the candidate for release 1.1, which recovers the area and power
+that hold repair took and gives the input ports a hold margin at FF: its
+views and record come from run release-1.1, `make -k -j 2 signoff
+SIGNOFF_FLAGS=--record` in a clean clone of c8552cb with an empty build
+(the flow files of this commit), which ended with every check passed but
+`rebuilt` and `record`, the two that this commit renews. The clean clone's
+`make signoff` and `make signoff-release` at this commit decide the
+release; `runs/release-1.1.rst` will record them. The release 1.1 targets against release 1.0 are in the
 second table below. Everything else in this section is release 1.0's. In run
 release-1.0 (`runs/release-1.0.rst`), `make -k -j 2 signoff` in a clean
 clone of e2ff31a beside the checkout, with an empty build, ended SIGNOFF
@@ -186,23 +185,16 @@ signoff/aniso.toml` counts as signed off.
 
 ## Open items
 
-- Release 1.1 is not made. Its flow is committed, and run route-9 took it
-  to an ECO database, views that passed their acceptance and a whole
-  sign-off run that failed only `rebuilt`, but its clean-clone `make signoff` and `make signoff-release` runs have not been
-  made. `tb/pending` lists the two checks that fail until then. Until then `views/` and `runs/signoff.csv` are
-  release 1.0's, so `make signoff` at this commit fails the `rebuilt`
-  check on the two Liberty views (the LEF is unchanged), and its figures
-  are compared with release 1.0's record. The global-route stage has a
-  setup recovery pass (run grt-1) that no whole run has used yet.
 - The delay cells' own power fell from 1.121 mW (release 1.0) to
-  0.723 mW in route-9 (sign-off's power report by instance, TT,
-  isotropic), 35% less, short of the target of half. 1,741 of route-9's
-  3,471 delay cells sit on input-port paths, and those toggle with the
-  port data: the registers that capture `l1_in_data` and `ret_data` are
-  clocked 16 to 18 ps after the mean arrival at FF (10 to 13 ps at SS) and
-  the input delays' reference register 12 ps before it, since their clock
-  gates hang on `clkbuf_leaf_13_clk`, whose long wires take 71.8 ps at FF.
-  Next step, untried: clock those gates earlier or on shorter wires.
+  0.724 mW in run release-1.1 (sign-off's power report by instance, TT,
+  isotropic), 35% less, short of the target of half (0.561 mW) after three
+  attempts; `tb/pending` lists it as the project's own row, since no
+  sign-off check fails under it. 0.513 mW of it is on the 1,741 delay
+  cells of the input-port paths, which toggle with the port data: the
+  registers that capture `l1_in_data` and lane 0's `ret_data` are clocked
+  13 to 17 ps after the mean arrival at FF, from which the input budgets
+  count, since their clock gates hang on `clkbuf_leaf_13_clk`, whose long
+  wires take 71.8 ps at FF.
 - Release 1.0's hold at FF passed by 0.19 ps on the input path from
   `ret_data[40]` to lane 0's `a0_data_q[40]`, which left the top owner no
   hold margin on that port group (+0.44 ps flat and -0.86 ps on the
