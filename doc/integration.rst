@@ -8,14 +8,18 @@ holds one instance. This guide tells you, as the owner of the GPU top level,
 how to place, supply, clock, reset and time the block from its hand-off
 views. What is seen at the ports is specified in the interface document.
 
-Every figure below comes from run route-8 (``runs/route-8.rst``), the
-whole run of commit 3cb5eac that ended SIGNOFF PASS: its reports, its
-sign-off output, its final database ``7_eco_final.odb``, and the views and
-acceptance results that ``make signoff`` wrote from that database in the
-same run. Release 1.0 is commit e2ff31a, with the same design and flow
-files. Its release run (run release-1.0, ``runs/release-1.0.rst``) built
-the same layout and the same views from an empty build, and its sign-off
-and acceptance figures equal route-8's.
+This guide is for release 1.1, commit 1789876. Its figures come from run
+release-1.1 (``runs/release-1.1.rst``), the clean-clone build of the
+release's flow files from an empty build: its sign-off output, its final
+database ``7_eco_final.odb``, and the views and acceptance results that
+``make signoff`` wrote from that database, where this guide names them:
+the views, the power and IR figures, the clock arrivals and reference
+pins, the hold margins at the inputs and the acceptance table. Figures that
+the guide gives without a run name (the pins, the grid, the resets, the
+ring and scan details) are those of run route-8 (``runs/route-8.rst``),
+which release 1.0 (commit e2ff31a, run release-1.0) repeated exactly;
+release 1.1 changed none of them, since its outline, pins, grid, RTL and
+constraints are release 1.0's.
 
 Views
 -----
@@ -27,11 +31,12 @@ database. ``make accept-views`` uses the views as you would, in fresh
 sessions that never open the database, and prints PASS or FAIL for each
 check.
 
-The LEF and the two Liberty files of release 1.0 are also committed, in
-``views/``: take those. Each says in its header that ``make views``
+The LEF and the two Liberty files of release 1.1 are also committed, in
+``views/``: take those. The LEF is release 1.0's, byte for byte; the
+Liberty files are new, since the layout inside changed. Each says in its header that ``make views``
 generated it. Sign-off's ``rebuilt`` check compares them with the files
 that each build writes, and fails when the LEF differs or a Liberty figure
-differs by more than 1% or 0.5 ps; ``runs/release-1.0.rst`` gives the
+differs by more than 1% or 0.5 ps; ``runs/release-1.1.rst`` gives the
 builds that were compared. The GDS, DEF, netlist, SPEF and SDC files are
 not committed: build them with ``make eco`` and ``make views``.
 
@@ -42,7 +47,7 @@ not committed: build them with ``make eco`` and ``make views``.
    * - File
      - Make target
      - Corner
-     - How it was checked (route-8, and again in release-1.0)
+     - How it was checked (release-1.1)
    * - ``7_eco_final.gds``, ``7_eco_final.def``
      - ``make eco``
      - none
@@ -137,16 +142,17 @@ through V9 vias to your Pad-layer straps, along as much of their length as
 your pitch allows. M9 is obstructed between the pins, so your own M9 straps
 must stop at the outline.
 
-The sign-off run measured the block's static IR drop with the M9 pin straps
-as ideal sources, on the isotropic workload with the pass-through busy, at
-TT (0.70 V): 2.08% (14.6 mV) on VDD and 1.51% (10.6 mV) on VSS. The limit is
-3% per rail for the block and the top together, since the drops add, so
-your grid may drop at most 0.92% (6.4 mV) on VDD and 1.49% (10.4 mV) on VSS
-from the bumps to the block's M9 pins. The IR figures use the
+The sign-off run of release-1.1 measured the block's static IR drop with
+the M9 pin straps as ideal sources, on the isotropic workload with the
+pass-through busy, at TT (0.70 V): 2.02% (14.1 mV) on VDD and 1.51%
+(10.6 mV) on VSS (release 1.0: 2.08% and 1.51%). The limit is 3% per rail
+for the block and the top together, since the drops add, so your grid may
+drop at most 0.98% (6.9 mV) on VDD and 1.49% (10.4 mV) on VSS from the
+bumps to the block's M9 pins. The IR figures use the
 specification's 1.8 mW for each register file and are estimates.
 
-The block draws 93.7 mW at TT on the isotropic workload (sign-off power
-check). The register files' share rests on their typical view, so
+The block draws 93.4 mW at TT on the isotropic workload (sign-off power
+check of release-1.1; release 1.0: 93.7 mW). The register files' share rests on their typical view, so
 this figure is an estimate.
 
 Clocks and port budgets
@@ -180,19 +186,19 @@ front of it. It is written in the header of each Liberty file.
      - SS
      - FF
    * - ``clk``, mean register arrival behind the pin
-     - 275.2 ps
-     - 168.5 ps
+     - 276.6 ps
+     - 169.7 ps
    * - ``ring_clk``, mean register arrival behind the pin
-     - 107.4 ps
-     - 71.5 ps
+     - 106.9 ps
+     - 70.6 ps
    * - ``clk``, earliest and latest register arrival behind the pin
        (``min_clock_tree_path``, ``max_clock_tree_path``, rising edge)
-     - 233.5 to 373.0 ps
-     - 137.5 to 226.4 ps
+     - 234.8 to 378.8 ps
+     - 138.7 to 231.2 ps
    * - ``clk``, mean arrival with the specification's driver (BUFx2) on the
        pin, as sign-off measures it
-     - 325.8 ps
-     - 186.8 ps
+     - 328.7 ps
+     - 183.2 ps
 
 The port budgets of the interface document (530 ps for requests and
 results, 470 ps for probes and returns, 640 ps for the pass-through, 40% of
@@ -221,8 +227,9 @@ acceptance below applies exactly these delays.
 
 The SDC views carry the same rule in their own terms: each port delay refers
 to one register whose clock arrival is nearest the mean at SS and FF
-(``-reference_pin``), ``u_front.u_queue.head_request[151]`` for ``clk`` and
-``u_ring.u_node.first_data[7]`` for ``ring_clk`` in the functional mode.
+(``-reference_pin``), ``u_front.u_queue.head_footprint[1]`` for ``clk`` and
+``u_ring.u_node.held_bias[9]`` for ``ring_clk`` in the functional mode of
+release 1.1.
 
 The two clocks are asynchronous inside the block, and every crossing passes
 a two-flop synchronizer or a toggle-qualified held value. The SDC bounds the
@@ -319,8 +326,11 @@ every clock gate open.
 
 In the shift mode both clocks run at 10 ns (100 MHz) with ``scan_en`` at 1,
 so loading the longest chain takes 649 shifts, 6.49 us. The shift
-simulation of route-8 shifted a pattern through all 17 chains of the final
-database with no wrong bit.
+simulation of release-1.1 shifted a pattern through all 17 chains of the
+final database with no wrong bit, in the chain order that the tree stage
+wrote (``reports/scan_chains_tree.txt``): release 1.1 orders the chains on
+the clock tree's leaves, so the flops' order within a chain differs from
+release 1.0's, while the chains, their ports, clocks and lengths stay.
 
 The shift-mode SDC holds ``scan_en`` at 1 with ``set_case_analysis``.
 OpenSTA then takes every clock gate's clock arc as constant and times no
@@ -380,7 +390,7 @@ and FF, and no layout. These figures rest on it and are estimates:
   Liberty files runs through a register file or from a register clocked on
   a net that a register file's clock pin loads (written in each file's
   header);
-- the static IR drop (2.08% and 1.51%) and the power (93.7 mW);
+- the static IR drop (2.02% and 1.51%) and the power (93.4 mW);
 - DRC and LVS take the register files as their LEF pins.
 
 Acceptance
@@ -423,9 +433,9 @@ margin: with the specification's driver and a minimum input delay of 0, its
 flat block read +0.44 ps there and its model -0.86 ps, and sign-off read
 +0.19 ps on ``ret_data[40]`` to lane 0's ``a0_data_q[40]``. The flow of
 release 1.1 repairs the paths from the input ports to 20 ps at global route
-(see the plan's Hold section). The views of run route-9, which has that
-flow, gave the top these margins at FF, the worst port of each group, in
-ps (the views' acceptance, in the same terms as the table below):
+(see the plan's Hold section). Release 1.1's views give the top these
+margins at FF, the worst port of each group, in ps (the views' acceptance
+in run release-1.1, in the same terms as the table below):
 
 .. list-table::
    :header-rows: 1
@@ -435,45 +445,49 @@ ps (the views' acceptance, in the same terms as the table below):
      - Liberty model
      - Release 1.0, flat / model
    * - ``ret_``
-     - 13.50
-     - 12.12
+     - 15.82
+     - 14.38
      - 0.44 / -0.86
    * - ``req_``
-     - 15.16
-     - 13.61
+     - 17.28
+     - 15.66
      - 9.86 / 7.12
    * - ``prb_``
-     - 13.24
-     - 10.23
+     - 14.30
+     - 11.20
      - 12.51 / 9.67
    * - ``res_``
-     - 33.16
-     - 30.33
+     - 34.91
+     - 32.12
      - 30.17 / 27.57
    * - ``l1_``
-     - 30.56
-     - 29.20
+     - 25.43
+     - 23.97
      - 30.65 / 29.29
    * - ``ring_``
-     - 19.15
-     - 17.95
+     - 19.34
+     - 18.10
      - 18.59 / 16.96
    * - ``scan_``
-     - 10.31
-     - 9.08
+     - 5.95
+     - 4.64
      - 10.84 / 9.61
 
 This is the margin that your own early arrivals and any lateness of your
-clock at the block's pin may take, on top of the budgets above. Until
-release 1.1 is made, the committed views are release 1.0's, with the
-margins of its column.
+clock at the block's pin may take, on top of the budgets above. The
+``scan_`` inputs have the least. The sign-off tool's closing notes
+(``signoff help closing``, section "asap7, at 20,000 cells and more")
+report hold inside a flat top 4 to 6 ps worse than in the block alone, so
+time the scan inputs flat at the top, or give ``scan_in`` a few ps of delay
+of your own.
 
-The acceptance of the route-8 views passed every check, and each self-test
-failed as it should: the SS model less the setup arc of ``l1_in_valid``
-(missing arc), the functional SDC less the output delays of
-``req_ready``, and the LEF less its M7 obstruction. The worst slack of each
-port group, in ps, with the largest difference of a single port (model less
-flat):
+The acceptance of release 1.1's views (run release-1.1) passed every
+check, and each self-test failed as it should: the SS model less the setup
+arc of ``l1_in_valid`` (missing arc), the functional SDC less the output
+delays of ``req_ready``, and the LEF less its M7 obstruction. The worst
+slack of each port group, in ps, with the largest difference of a single
+port (model less flat), as ``accept/top_ss.log`` and ``accept/top_ff.log``
+of that run list them:
 
 .. list-table::
    :header-rows: 1
@@ -491,233 +505,233 @@ flat):
      - input
      - setup
      - 341
-     - 108.20
-     - 111.05
-     - 332.71
-     - 335.12
-     - +2.86 / +2.42
+     - 31.36
+     - 34.30
+     - 294.13
+     - 296.65
+     - +2.96 / +2.53
    * - ``req_``
      - input
      - hold
      - 341
-     - 33.55
-     - 30.96
-     - 9.86
-     - 7.12
-     - -2.59 / -2.74
+     - 49.10
+     - 48.98
+     - 17.28
+     - 15.66
+     - -2.04 / -2.98
    * - ``req_``
      - output
      - setup
      - 1
-     - 342.98
-     - 341.59
-     - 470.49
-     - 468.38
-     - -1.39 / -2.11
+     - 338.28
+     - 336.14
+     - 467.57
+     - 464.88
+     - -2.14 / -2.69
    * - ``req_``
      - output
      - hold
      - 1
-     - 137.06
-     - 141.24
-     - 69.33
-     - 72.31
-     - +4.18 / +2.98
+     - 141.01
+     - 145.80
+     - 71.08
+     - 74.62
+     - +4.79 / +3.54
    * - ``res_``
      - input
      - setup
      - 1
-     - 195.57
-     - 198.41
-     - 382.77
-     - 385.20
-     - +2.84 / +2.43
+     - 188.40
+     - 191.34
+     - 380.13
+     - 382.65
+     - +2.94 / +2.52
    * - ``res_``
      - input
      - hold
      - 1
-     - 73.01
-     - 72.01
-     - 30.17
-     - 27.57
-     - -1.00 / -2.60
+     - 82.15
+     - 80.85
+     - 34.91
+     - 32.12
+     - -1.30 / -2.79
    * - ``res_``
      - output
      - setup
      - 269
-     - 392.89
-     - 393.73
-     - 504.05
-     - 502.54
-     - -2.01 / -2.59
+     - 395.29
+     - 395.23
+     - 505.53
+     - 504.33
+     - -2.24 / -2.81
    * - ``res_``
      - output
      - hold
      - 269
-     - 84.34
-     - 87.52
-     - 37.31
-     - 39.76
-     - +4.80 / +3.51
+     - 83.39
+     - 86.68
+     - 37.90
+     - 40.43
+     - +4.98 / +3.69
    * - ``prb_``
      - input
      - setup
      - 1
-     - 303.90
-     - 308.53
-     - 478.52
-     - 482.21
-     - +4.63 / +3.69
+     - 307.67
+     - 312.56
+     - 479.19
+     - 483.10
+     - +4.89 / +3.91
    * - ``prb_``
      - input
      - hold
      - 1
-     - 30.48
-     - 28.26
-     - 12.51
-     - 9.67
-     - -2.22 / -2.84
+     - 32.21
+     - 29.58
+     - 14.30
+     - 11.20
+     - -2.63 / -3.10
    * - ``prb_``
      - output
      - setup
      - 356
-     - 290.57
-     - 290.57
-     - 481.83
-     - 480.81
-     - -2.04 / -2.60
+     - 307.31
+     - 307.10
+     - 493.22
+     - 491.75
+     - -2.31 / -2.84
    * - ``prb_``
      - output
      - hold
      - 356
-     - 118.48
-     - 121.55
-     - 54.88
-     - 57.18
-     - +4.83 / +3.56
+     - 115.85
+     - 119.03
+     - 53.43
+     - 55.84
+     - +5.10 / +3.77
    * - ``ret_``
      - input
      - setup
      - 336
-     - 336.63
-     - 339.47
-     - 496.71
-     - 499.12
-     - +2.85 / +3.66
+     - 250.85
+     - 253.80
+     - 446.21
+     - 448.74
+     - +2.95 / +3.88
    * - ``ret_``
      - input
      - hold
      - 336
-     - 37.92
-     - 38.47
-     - 0.44
-     - -0.86
-     - -2.30 / -2.66
+     - 50.38
+     - 50.69
+     - 15.82
+     - 14.38
+     - -2.69 / -3.11
    * - ``l1_``
      - input
      - setup
      - 273
-     - 44.68
-     - 45.91
-     - 277.59
-     - 277.50
-     - +2.84 / +2.41
+     - 68.77
+     - 70.93
+     - 292.24
+     - 293.51
+     - +2.94 / +2.51
    * - ``l1_``
      - input
      - hold
      - 273
-     - 89.67
-     - 89.43
-     - 30.65
-     - 29.29
-     - +2.05 / -2.94
+     - 82.60
+     - 82.18
+     - 25.43
+     - 23.97
+     - -2.37 / -3.18
    * - ``l1_``
      - output
      - setup
      - 273
-     - 337.95
-     - 337.62
-     - 424.21
-     - 422.88
-     - -2.30 / -2.85
+     - 365.32
+     - 362.74
+     - 428.61
+     - 425.54
+     - -2.58 / -3.07
    * - ``l1_``
      - output
      - hold
      - 273
-     - 83.48
-     - 86.67
-     - 36.85
-     - 39.33
-     - +4.99 / +3.74
+     - 64.45
+     - 67.70
+     - 28.43
+     - 30.94
+     - +5.25 / +3.98
    * - ``ring_``
      - input
      - setup
      - 29
-     - 5794.72
-     - 5796.98
-     - 5876.67
-     - 5878.97
-     - +2.27 / +2.32
+     - 5720.57
+     - 5722.45
+     - 5842.09
+     - 5844.00
+     - +1.89 / +1.94
    * - ``ring_``
      - input
      - hold
      - 29
-     - 52.64
-     - 52.00
-     - 18.59
-     - 16.96
-     - -0.65 / -1.72
+     - 53.42
+     - 53.22
+     - 19.34
+     - 18.10
+     - +0.25 / -1.34
    * - ``ring_``
      - output
      - setup
      - 28
-     - 5675.51
-     - 5674.90
-     - 5824.12
-     - 5822.53
-     - -0.61 / -1.69
+     - 5646.99
+     - 5646.84
+     - 5806.24
+     - 5805.10
+     - -0.20 / -1.27
    * - ``ring_``
      - output
      - hold
      - 28
-     - 145.75
-     - 148.41
-     - 72.79
-     - 75.14
-     - +2.69 / +2.38
+     - 153.95
+     - 156.12
+     - 76.42
+     - 78.25
+     - +2.32 / +1.99
    * - ``scan_``
      - input
      - setup
      - 17
-     - 382.45
-     - 385.29
-     - 531.87
-     - 534.29
-     - +2.85 / +2.43
+     - 393.27
+     - 396.22
+     - 525.80
+     - 528.32
+     - +2.95 / +2.53
    * - ``scan_``
      - input
      - hold
      - 17
-     - 35.35
-     - 35.40
-     - 10.84
-     - 9.61
-     - +0.86 / -1.66
+     - 46.89
+     - 47.24
+     - 5.95
+     - 4.64
+     - -0.45 / -1.59
    * - ``scan_``
      - output
      - setup
      - 17
-     - 478.34
-     - 476.07
-     - 567.71
-     - 564.87
-     - -2.35 / -2.84
+     - 463.98
+     - 461.46
+     - 562.56
+     - 559.49
+     - -2.69 / -3.07
    * - ``scan_``
      - output
      - hold
      - 17
-     - 84.72
-     - 87.92
-     - 37.82
-     - 40.21
-     - +5.20 / +3.81
+     - 84.69
+     - 88.08
+     - 37.76
+     - 40.35
+     - +5.41 / +4.00

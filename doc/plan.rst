@@ -327,7 +327,20 @@ cells, 875 um2, 1.12 mW of its 93.7 mW): 5,842 drove only scan inputs,
 1,256 sat on register paths and 1,477 on input paths. Its tree stage
 repaired every path to 15 ps and its global-route stage to 10 ps; with
 the chains stitched before the tree, 61% of its scan hops joined flops on
-different leaves.
+different leaves. Release 1.1 ended with 3,465 (354 um2, 0.724 mW): 611 on
+scan inputs, 1,113 on register paths and 1,741 on input paths, which carry
+0.513 mW since they toggle with the port data. The target of halving the
+delay cells' power (0.561 mW) was missed after three attempts
+(``runs/power-1.rst``): this flow; clocking the input-capture registers'
+gates earlier at the tree (trial gates-1), which made the input paths'
+need larger at FF on the global-route estimate; and trimming the delay
+cells that repair made longer than their paths need (trial trim-1), which
+removed 379 register-class cells and shrank 2,014 but kept the input paths'
+cells, since it works on placement estimates. Neither trial is in the
+flow. What limits it is that the registers capturing ``l1_in_data`` and
+lane 0's ``ret_data`` are clocked 13 to 17 ps after the mean arrival at FF,
+from which the input budgets count.
+
 Each reset pin passes a two-flop synchronizer in its own domain, and every
 flop has a synchronous reset or none. The minimum lengths (32 ``clk`` cycles
 for ``rst_n``, 4 ``ring_clk`` cycles for ``ring_rst_n``) cover the

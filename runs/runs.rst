@@ -248,6 +248,55 @@ are at SS (0.63 V, 100 C) with the ``func`` constraints at 1.176 ns.
      - 0 router violations after routing and after the ECO round
      - 12,552 um2 of cells, 3,471 delay cells
      - ``route-9.rst``
+   * - grt-1
+     - aadfe5a
+     - global-route stage with the setup pass after hold repair, from
+       route-9's tree database, four threads
+     - +9.78 (stage's estimate)
+     - 0.0
+     - +8.23 FF (stage's estimate)
+     - 0
+     - not routed
+     - n/a
+     - ``route-9.rst``
+   * - release-1.1
+     - c8552cb, then 1789876
+     - clean clone, empty build: ``make -k -j 2 signoff
+       SIGNOFF_FLAGS=--record`` to the views and record (SIGNOFF FAIL on
+       ``record``, open ``rebuilt``); no ECO round; at 1789876 ``make
+       signoff`` and the release run in the same build: SIGNOFF PASS in both (30 passed)
+     - +15.02 (sign-off)
+     - 0.0
+     - +6.11 FF, +31.38 SS (sign-off)
+     - 0
+     - 0 router violations; DRC, LVS and routing pass
+     - 12,548 um2 of cells, 3,465 delay cells, 95,143 placed cells
+     - ``release-1.1.rst``
+   * - gates-1
+     - 6897c1c (branch ``trial-power``)
+     - trial: clock gates of input-capture registers hung earlier at the
+       tree stage, from route-9's stitched chains; stopped at the
+       global-route stage's first estimate (``l1_`` hold -65.2 ps against
+       -43.9 ps)
+     - -56.6 (first global-route estimate)
+     - n/a
+     - -73.9 FF (first global-route estimate)
+     - 0
+     - not routed
+     - n/a
+     - ``power-1.rst``
+   * - trim-1
+     - 6897c1c (branch ``trial-power``)
+     - trial: delay cells removed or made smaller where their paths keep
+       the margin, at the global-route stage, from route-9's global-route
+       database
+     - +10.11 (stage's estimate)
+     - 0.0
+     - +8.23 FF (stage's estimate)
+     - 0
+     - not routed
+     - 3,213 delay cells (256 um2)
+     - ``power-1.rst``
 
 lanes-1 is ``make lanes`` (``tb/run_lanes.sh``), which builds the bench
 against copies of the top with ``PROBE_LANES`` set to 2 and 3. Both runs

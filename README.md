@@ -12,7 +12,7 @@ flat on ASAP7 at 850 MHz (SS, 0.63 V, 100 C, hold at FF), with nine
 
 ![Routed layout](doc/images/aniso_routed.png)
 
-The picture shows the routed, filled ECO database of run release-1.0, drawn by
+The picture shows the routed, filled ECO database of run release-1.1, drawn by
 `flow/image.tcl` and reduced by `make doc/images/aniso_routed.png` as part
 of `make signoff`: the eight bank macros in the macro row at the south with their lane channels, the
 tag macro in the north band, the request and result pins on the north edge,
@@ -35,35 +35,37 @@ failing test.
 
 ## Targets and results
 
-Release 1.0 is commit e2ff31a, and the block is signed off at it. This
-commit is the candidate for release 1.1, which recovers the area and power
-that hold repair took and gives the input ports a hold margin at FF: its
-views and record come from run release-1.1, `make -k -j 2 signoff
-SIGNOFF_FLAGS=--record` in a clean clone of c8552cb with an empty build
-(the flow files of this commit), which ended with every check passed but
-`rebuilt` and `record`, the two that this commit renews. The clean clone's
-`make signoff` and `make signoff-release` at this commit decide the
-release; `runs/release-1.1.rst` will record them. The release 1.1 targets against release 1.0 are in the
-second table below. Everything else in this section is release 1.0's. In run
-release-1.0 (`runs/release-1.0.rst`), `make -k -j 2 signoff` in a clean
-clone of e2ff31a beside the checkout, with an empty build, ended SIGNOFF
-PASS (30 passed, among them `lock`, `rebuilt` and `record`, and 3 of 3
-goals; not applicable: `frozen`, `antenna`, `levels` and `faults`), and
-`make signoff-release` (`signoff run signoff/aniso.toml --release`) in
-the same clone then ended SIGNOFF PASS as well. `signoff/pending` is empty and
-there is no `tb/pending`. The project's own checks passed in the same
-make: the shift simulation through all 17 chains of the final database,
-the four-state check, the SLVT share, the floorplan and scan check, and
-the views' acceptance with its self-tests. The routed block met every
-target before any ECO round, so the ECO stage only extracted and timed
-it. A second build of e2ff31a (run rebuild-1) and run route-8 (3cb5eac,
-whose design and flow files are the same) gave the same final layout,
-byte-identical LEF and Liberty views and the same sign-off figures.
-Closure came at route-8 (`runs/route-8.rst`). Hold at FF passes by
-0.19 ps on one input path, which leaves no margin for the few ps by which
-hold reads worse inside a flat top (see Open items). The figures below
-come from the runs named in the last column, with their commits;
-`runs/runs.rst` lists every run.
+Release 1.1 is commit 1789876 (tag `release-1.1`), and the block is
+signed off at it: in run release-1.1 its `make signoff` ended SIGNOFF PASS
+(30 passed, among them `lock`, `rebuilt` and `record`, and 4 of 4 goals;
+not applicable: `frozen`, `antenna`, `levels` and `faults`), and its
+`--release` run ended SIGNOFF PASS as well. Release 1.1
+recovers the area and power that hold repair took in release 1.0 and
+gives the input ports a hold margin at FF; the chains are ordered on the
+clock tree's leaves and hold is repaired to a margin for each class of
+path (the plan's Hold and Scan sections). Its views and record come from
+run release-1.1 (`runs/release-1.1.rst`): `make -k -j 2 signoff
+SIGNOFF_FLAGS=--record` in a clean clone of c8552cb (the release's flow
+files) beside the checkout, with an empty build and an empty home, which
+passed every check but `rebuilt` and `record`, the two that 1789876
+renews. At 1789876, whose changes are none of the flow stages' inputs, the
+same clone's `make -k -j 2 signoff` reran the simulations and the whole
+sign-off run on that build, and `signoff run signoff/aniso.toml --release`
+(the command of `make signoff-release`) ran beside it; neither started
+from an empty build. The project's own checks passed in the same make:
+the shift simulation through all 17 chains of the final database, the
+four-state check, the SLVT share, the floorplan and scan check, and the
+views' acceptance with its self-tests. The routed block met every target
+before any ECO round, so the ECO stage only extracted and timed it. One
+release 1.1 target is missed: the delay cells' own power fell by 35%, not
+by half (second table, and Open items); `tb/pending` lists it as the
+project's own row, under which no sign-off check fails.
+
+Release 1.0 is commit e2ff31a (tag `release-1.0`), signed off in run
+release-1.0 (`runs/release-1.0.rst`): SIGNOFF PASS in a clean clone from
+an empty build and in its `--release` run. The figures below come from the
+runs named in the last column, with their commits; `runs/runs.rst` lists
+every run.
 
 | Target | Specification | Measured | Run (commit) |
 |---|---|---|---|
@@ -71,42 +73,43 @@ come from the runs named in the last column, with their commits;
 | Isotropic stream, quads per cycle | 1.00 | 1.00 | bench-1 (b0ef6fd), release-1.0 (e2ff31a) |
 | Collision and isotropic rates at `PROBE_LANES` 2 and 3 | 2.00 and 0.50, 2.91 and 0.50 | 2.00 and 0.50, 2.91 and 0.50 | lanes-1 (8073699) |
 | Pass-through latency | exactly 2 cycles | 2 cycles on every word | bench-1 (b0ef6fd) |
-| Bench runs bit-exact against the model, RTL and both netlists | all | all 12 runs on the RTL, 24 netlist runs pass | release-1.0 (e2ff31a) |
+| Bench runs bit-exact against the model, RTL and both netlists | all | all 12 runs on the RTL, 24 netlist runs pass | release-1.1 (1789876) |
 | Line and branch coverage | 90% each | 99.0% lines, 98.6% branches | bench-1 (b0ef6fd), release-1.0 (e2ff31a) |
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench-1 (b0ef6fd), release-1.0 (e2ff31a) |
-| Setup slack at SS, 1.176 ns, both modes | not negative | +18.6 ps, TNS 0 | release-1.0 (e2ff31a) |
-| Hold slack at SS, TT and FF, both modes | not negative | +29.8 ps (SS), +14.9 ps (TT), +0.19 ps (FF) | release-1.0 (e2ff31a) |
-| Slew, capacitance and clock checks | sign-off's limits | slew at most 259.5 ps at SS (limit 320); clock-pin slew 32.4 ps at TT (limit 60); port skew 38.4 ps at SS (limit 58.8) | release-1.0 (e2ff31a) |
-| Static IR drop per rail | 3% | 2.08% (14.6 mV) on VDD, 1.51% on VSS | release-1.0 (e2ff31a) |
-| DRC, LVS and routing | clean | 0 router violations; routing (0 of 101,393 signal nets open), DRC and LVS pass | release-1.0 (e2ff31a) |
-| Routing layers | signals on M1 to M7 | no signal net above M7, supplies up to M9 | release-1.0 (e2ff31a) |
-| SLVT share of placed cells | at most 25% | 0.88% of 88,801 cells | release-1.0 (e2ff31a) |
+| Setup slack at SS, 1.176 ns, both modes | not negative | +15.0 ps, TNS 0 | release-1.1 (1789876) |
+| Hold slack at SS, TT and FF, both modes | not negative | +31.4 ps (SS), +16.4 ps (TT), +6.1 ps (FF) | release-1.1 (1789876) |
+| Slew, capacitance and clock checks | sign-off's limits | slew at most 268.6 ps at SS (limit 320); clock-pin slew 40.4 ps at TT (limit 60); port skew 39.6 ps at SS (limit 58.8) | release-1.1 (1789876) |
+| Static IR drop per rail | 3% | 2.02% (14.1 mV) on VDD, 1.51% on VSS | release-1.1 (1789876) |
+| DRC, LVS and routing | clean | 0 router violations; routing (0 of 96,296 signal nets open), DRC and LVS pass | release-1.1 (1789876) |
+| Routing layers | signals on M1 to M7 | no signal net above M7, supplies up to M9 | release-1.1 (1789876) |
+| SLVT share of placed cells | at most 25% | 0.88% of 88,801 cells | release-1.1 (c8552cb) |
 | Starting utilization | 52% | 51.97% | place-1 (b0ef6fd) |
 | Die outline | 1.5:1, long axis east-west | 206.39 x 137.70 um (1.499:1) | place-1 (b0ef6fd) |
-| Synthesized cells | at most 1.5 times the planned 100,000 | 78,754 cells with buffers and ties aside (85,568 in all) | release-1.0 (e2ff31a) |
-| Scan shift through all 17 chains | no wrong bit | 17 of 17 chains pass on the ECO database | release-1.0 (e2ff31a) |
+| Synthesized cells | at most 1.5 times the planned 100,000 | 78,754 cells with buffers and ties aside (85,568 in all) | release-1.1 (1789876) |
+| Scan shift through all 17 chains | no wrong bit | 17 of 17 chains pass on the ECO database | release-1.1 (1789876) |
 | Die area, outline fixed at RTL freeze | at most 28,420 um2 | 28,420 um2 | release-1.0 (e2ff31a) |
-| Hand-off views accepted as the top owner uses them | LEF, both SDC and both Liberty views pass | all pass, each check seen to fail on a spoiled view; Liberty within 8 ps of the flat block's port slack | release-1.0 (e2ff31a) |
-| Power on the isotropic workload | reported | 93.7 mW at TT | release-1.0 (e2ff31a) |
+| Hand-off views accepted as the top owner uses them | LEF, both SDC and both Liberty views pass | all pass, each check seen to fail on a spoiled view; Liberty within 8 ps of the flat block's port slack | release-1.1 (c8552cb) |
+| Power on the isotropic workload | reported | 93.4 mW at TT | release-1.1 (1789876) |
 
-Release 1.1's targets, against release 1.0, with run route-9's figures
-(commit 585b94e, whose stages are those of the current commit but for
-comments). Where a row says sign-off, the figure comes from a sign-off run limited
-to the timing, clock, electrical and power checks on route-9's final
-database (SIGNOFF PARTIAL, all four passed); the input groups' hold comes
-from the acceptance of route-9's views.
+Release 1.1's targets, against release 1.0. Where a row says sign-off,
+the figure comes from release-1.1's sign-off run at 1789876; the delay
+cells by class and their power come from `scripts/hold_classes.tcl` on
+each release's ECO database with its extraction and the power by instance
+of its sign-off run (release 1.0: run hold-1); the input groups' hold comes
+from the acceptance of each release's views. `runs/release-1.1.rst` has
+the full table.
 
-| Target | Release 1.1 target | Release 1.0 (e2ff31a) | Route-9 (585b94e) |
+| Target | Release 1.1 target | Release 1.0 (e2ff31a) | Release 1.1 (run release-1.1) |
 |---|---|---|---|
-| HB delay cells on the final database | at most 4,000 | 8,575 | 3,471 (met) |
-| Placed cells, fill and taps aside | at most 97,000 | 100,240 | 95,190 (met) |
-| Cell area | | 13,068 um2 | 12,552 um2 |
+| HB delay cells on the final database | at most 4,000 | 8,575 | 3,465: 611 scan, 1,113 register, 1,741 input paths (met) |
+| Placed cells, fill and taps aside | at most 97,000 | 100,240 | 95,143 (met) |
+| Cell area | | 13,068 um2 | 12,548 um2 |
 | Power at TT, isotropic workload | at most 93.7 mW | 93.7 mW | 93.44 mW, sign-off (met) |
-| Delay cells' own power (sign-off's power by instance) | at most half of release 1.0's | 1.121 mW | 0.723 mW, 35% less (missed: target 0.561 mW) |
-| Hold at FF, each input port group | +5 ps flat, +3 ps on the Liberty model | `ret_` +0.44 flat, -0.86 model | every group at least +10.31 flat and +9.08 model (`scan_`); `ret_` +13.50 and +12.12 (met) |
-| Setup at SS, both modes | not negative, TNS 0 | +18.6 ps | +8.22 ps, sign-off, after one ECO round (met) |
-| Hold at SS, TT and FF, both modes | not negative | +29.8, +14.9, +0.19 ps | +27.3, +16.6, +10.0 ps, sign-off (met) |
-| Tree and global-route stage times | | 1,943 s and 2,076 s | 1,742 s and 2,824 s |
+| Delay cells' own power (sign-off's power by instance) | at most half of release 1.0's | 1.121 mW | 0.724 mW, 35% less (missed after three attempts: target 0.561 mW; `runs/power-1.rst`) |
+| Hold at FF, each input port group | +5 ps flat, +3 ps on the Liberty model | `ret_` +0.44 flat, -0.86 model | every group at least +5.95 flat and +4.64 model (`scan_`); `ret_` +15.82 and +14.38 (met) |
+| Setup at SS, both modes | not negative, TNS 0 | +18.6 ps | +15.0 ps, sign-off, no ECO round (met) |
+| Hold at SS, TT and FF, both modes | not negative | +29.8, +14.9, +0.19 ps | +31.4, +16.4, +6.1 ps, sign-off (met) |
+| Tree and global-route stage times | | 1,943 s and 2,076 s | 1,714 s and 3,567 s (trials shared the cores) |
 
 Synthesis gave 81,543 cells at `PROBE_LANES` = 2, 86,359 at 3 and 85,577 at 4
 (commit b0ef6fd, `make synth-lanes`). The planned size of about 50,000 cells
@@ -151,12 +154,13 @@ command (8 threads) beside the views' acceptance and the simulations. The
 command starts once the LEF and both Liberty views are written, since its
 `rebuilt` check compares them with the committed copies in `views/`. A stage runs again only when the content
 of its inputs changes. Outputs go to `build/`, which you can make a link to
-a folder of your choice. From an empty build, release-1.0 took 2 h 37 min
-to the ECO database on 15 cores, beside a second build at low priority
-(32 minutes in the tree, 35 in global routing and 67 in detailed routing,
-at 15.6 GB), and the views, their acceptance and the sign-off run 54
-minutes more: 3 h 32 min in all. `make signoff-release` then takes about
-34 minutes (release-1.0).
+a folder of your choice. From an empty build, release-1.1 took 3 h 06 min
+to the ECO database on 15 cores, beside trial runs that shared the cores
+(29 minutes in the tree, 59 in global routing and 73 in detailed routing,
+at 15.6 GB), and the views, their acceptance and the sign-off run 52
+minutes more: 3 h 58 min in all (release-1.0: 2 h 37 min and 3 h 32 min).
+`make signoff-release` takes about 41 minutes (release-1.1, beside a whole
+sign-off run).
 An ECO round, when the routed block needs one, adds about an hour.
 
 ## Tools
@@ -173,7 +177,7 @@ signoff/aniso.toml` counts as signed off.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file, with wrappers for the macros, clock gates and synchronizers |
 | `model/` | The bit-exact reference model |
-| `tb/` | The self-checking testbench, its run scripts, the macro and clock-gate simulation models and the pending list (`tb/pending`), all locked by the specification; the project's copy of the pending list holds its open sign-off items |
+| `tb/` | The self-checking testbench, its run scripts, the macro and clock-gate simulation models and the pending list (`tb/pending`), all locked by the specification; the project's copy of the pending list holds its open items: sign-off items, and its own targets under the key `project:` |
 | `tests/` | The ring chain test, the scan and four-state benches and the ECO status test |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Synthesis settings and the OpenROAD stages |
@@ -188,8 +192,15 @@ signoff/aniso.toml` counts as signed off.
 - The delay cells' own power fell from 1.121 mW (release 1.0) to
   0.724 mW in run release-1.1 (sign-off's power report by instance, TT,
   isotropic), 35% less, short of the target of half (0.561 mW) after three
-  attempts; `tb/pending` lists it as the project's own row, since no
-  sign-off check fails under it. 0.513 mW of it is on the 1,741 delay
+  attempts (`runs/power-1.rst`): this flow, a trial that clocked the
+  input-capture gates earlier at the tree (the input paths' hold need grew:
+  -65.2 ps against -43.9 ps at the first global-route estimate) and a trial
+  that trimmed the delay cells that repair made longer than their paths
+  need (3,465 to 3,213 cells at global route, but the input paths' cells
+  stayed, and the projection is 0.584 mW at best). Neither trial is in the
+  flow; their code is on the branch `trial-power` (6897c1c). `tb/pending`
+  lists the target as the project's own row, since no sign-off check fails
+  under it. 0.513 mW of it is on the 1,741 delay
   cells of the input-port paths, which toggle with the port data: the
   registers that capture `l1_in_data` and lane 0's `ret_data` are clocked
   13 to 17 ps after the mean arrival at FF, from which the input budgets
@@ -198,9 +209,14 @@ signoff/aniso.toml` counts as signed off.
 - Release 1.0's hold at FF passed by 0.19 ps on the input path from
   `ret_data[40]` to lane 0's `a0_data_q[40]`, which left the top owner no
   hold margin on that port group (+0.44 ps flat and -0.86 ps on the
-  Liberty model in the views' acceptance). Route-9's views read +13.50 ps
-  flat and +12.12 ps on the model there, and every input group at least
-  +10.31 and +9.08 ps (`doc/integration.rst`).
+  Liberty model in the views' acceptance). Release 1.1's views read
+  +15.82 ps flat and +14.38 ps on the model there. The least margin is now
+  on the `scan_` inputs, +5.95 ps flat and +4.64 ps on the model (release
+  1.0: +10.84 and +9.61), and sign-off's worst hold at FF, +6.1 ps, is
+  `scan_in[0]` to lane 0's `a0_data_q[26]` SI: above the target, but within
+  the 4 to 6 ps by which the sign-off tool's closing notes (`signoff help
+  closing`, "asap7, at 20,000 cells and more") report hold inside a flat
+  top reading worse (`doc/integration.rst`).
 - The ECO round's router has stopped with DRT-1231 on pins that the round
   did not touch (an SE pin twice in run eco-1, lane 1's `sum_q[6]` D in
   route-7), after its rows around each change were taken off; each retry
@@ -226,7 +242,11 @@ signoff/aniso.toml` counts as signed off.
 - Release 1.0 has 100,240 placed cells besides fill and taps, above the
   100,000 planned cells of the limits (the size check applies 1.5 times
   that plan to the synthesized netlist); 8,575 of them are HB delay cells.
-  Route-9 has 95,190, 3,471 of them delay cells.
+  Release 1.1 has 95,143, 3,465 of them delay cells.
+- `remove_buffers` stops with EST-0104 (inconsistent parasitics state) on
+  placement and on global-route parasitics, inside an incremental route or
+  not (trial trim-1), so a flow step that removes delay cells must do so in
+  the database and estimate again.
 - The chains ordered on the tree's leaves have 35.4 mm of wire from flop to
   flop (centre to centre), against 18.6 mm stitched by location, about 2%
   of the block's wire.
