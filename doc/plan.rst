@@ -529,6 +529,127 @@ stay within 3% of the supply on each rail, with 1.8 mW for each macro, and is
 signed off on the isotropic run with the pass-through busy, the heavier of the
 two workloads.
 
+Spare cells
+-----------
+
+Each copy of the block must be able to take a late fix in metal only, so
+the base layers carry spare cells in clusters spread over every row of
+standard cells, the channels of the macro row included. A cluster holds
+these LVT cells, with every input tied low and every output open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``INVx1``, ``INVx4``
+     - 1 each
+     - inversion, or an inverter pair as a buffer; x4 for a long wire
+   * - ``BUFx2``, ``BUFx4``
+     - 2, 1
+     - hold delay, buffering a load off a net
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any small gating term
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - a 2:1 select or an and-or term in one cell
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - inversion under control, compare, parity
+   * - ``SDFHx1``
+     - 4
+     - a new register bit, timed like the design's own flops
+   * - ``TIELOx1``
+     - 2
+     - the ties, one for the flops and one for the gates
+
+The cells are the design's own flavour and sizes: LVT, because repair and
+the tree use it, never SLVT, and none of the weak ``xp`` cells, which the
+repair list bars and which are slow on the longer wires that a fix brings.
+A cluster is 17 spare cells and two tie cells, 2.916 um2. There are 63
+clusters, 1,197 cells and 183.7 um2, which is 1.5% of release 1.1's cell
+area (12,548 um2), inside the 1% to 2% allowed.
+
+The clusters stand on a diamond lattice: rows 19 um apart, clusters 38 um
+apart in a row, and every other row shifted by 19 um. Every point then
+lies within 19 um (Manhattan) of a lattice point, which leaves 6 um of the
+25 um rule for the clamping at the core's edges, the choice of spot and
+legalization. A point that falls in a macro with its halo, or in a
+pass-through fence, is moved to the nearest free side of it. The columns
+of the macro row are 34 um tall, and the lane channels only 17.3 um wide,
+so the lattice alone left cells up to 25.4 um from a cluster there on the
+first placements. Each lane channel therefore gets two clusters of its
+own, a quarter of the row's height from its ends, in place of the lattice
+points that land in it, and the west and east columns get the same two
+between the fence and the lane macros. Two points closer than half a pitch
+are merged. Taking one cluster out leaves its cells up to about 38 um from
+the next cluster, so every cluster is needed for the rule.
+
+The clusters are added in the placement stage right after global placement.
+Within 2 um (Manhattan) of its lattice point, each cluster takes the
+4 x 2 um window with the least cell area, so it sits where the data flow leaves room. The
+legalization after the first repair settles it, and it is then fixed
+(``FIRM``), so that later legalization moves other cells around it. Cells,
+tie cells and tie nets are ``dont_touch``, so that repair, port buffering
+and the tree builder leave them. Their supplies are connected before that,
+because ``global_connect`` skips a ``dont_touch`` cell.
+
+The spare flops' clock pins are tied low, not hung on the tree. A
+``dont_touch`` flop on a clock net stops the tree builder, a tied clock
+draws no clock power, and the tree, its skew and its hold repair stay as
+they would be without spares. A fix that uses a spare flop moves its clock
+pin to the nearest leaf net of its clock, and the revision's sign-off then
+times it. The flow's own ``check_setup`` test drops these tied clock pins
+from its list of unclocked register pins, and keeps the whole list when any
+other pin is on it. The chain stitcher skips spare flops, whose scan input
+and enable stay tied, so no spare is in a scan chain.
+
+``scripts/spare_report.tcl`` prints each cluster with its cells, and the
+spares' count, area and share of the design's cell area, and the worst and
+95th-percentile distance from a standard cell to its nearest cluster. It
+fails when a cluster lacks a kind above, when the share leaves 1% to 2%,
+when a cell lies more than 25 um from every cluster, or when a spare is not
+``dont_touch``, is SLVT, has an unused input off its tie, or is a flop whose
+scan input or enable is not tied. ``make signoff`` runs it on the base and
+on the metal revision, and once on the base with the cluster nearest the
+most cells taken out, where it must fail.
+
+Metal-only ECO
+--------------
+
+A metal revision starts from the base's final database
+(``7_eco_final.odb``, after the ECO round and fill) and a committed change
+list (``eco/metal_1.txt``). ``make metal`` runs ``flow/eco_metal.tcl``.
+Each change names a load pin, or an input port, whose first register pin is
+then the load, and the spare buffers to put in front of it. The stage takes
+the nearest free spare of each kind, moves its input from its tie net onto
+the net ahead of it, and drives the load from its output on a new net. No
+cell is added, removed, moved or resized, and the fill is never taken out.
+ODB refuses to edit a ``dont_touch`` cell or net, so the used spare and its
+tie net are released for the edit and held again after it.
+
+The incremental global route is started before the first edit. The wires
+of every touched net are then taken off: the net ahead of the load, the new
+net, and the tie net, whose wire still reaches the pin that left it. Only
+those nets get new guides, and one detailed route finishes them. Because no
+cell moves, the access points of every pin, including the pins next to a
+change, are those of the base, and the router keeps every other wire unless
+it must move one to clear a violation. The router's result must be clean at
+its first attempt, and a stop fails the stage.
+
+The revision is then extracted in a session of its own, written as
+``8_metal_final`` (database, DEF and GDS) without new fill, and timed in
+both modes at SS, TT and FF, like the ECO round's result. The sign-off
+configuration names the revision as the layout and the base as the start
+of ``[frozen]``, which keeps the ports, the logic (only buffers may
+differ), the base layers (the same cells in the same places, fill
+included), the placement, the clock tree, the pins, their order and the
+outline. The views come from the revision, except the LEF: its abstract
+comes from the base, and the netlist step writes the revision's own
+abstract and fails if it differs from the LEF.
+
 ECO round
 ---------
 

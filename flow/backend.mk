@@ -36,12 +36,14 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/keys/final.key
 	$(FLOW_STAGE) final $(FLOW_OPENROAD) flow/finish.tcl
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.gds
 
-# Views of the database after the ECO round, each corner in a session of
-# its own.
-$(FLOW_BUILD)/keys/views.key: $(FLOW_BUILD)/7_eco_final.odb FORCE
-	$(call flow_key,$< $(FLOW_COMMON) constraints/aniso.shift.sdc flow/views.tcl)
+# Views of the metal revision, each corner in a session of its own. The
+# abstract comes from the base, and the netlist step checks that the
+# revision's abstract is the same.
+$(FLOW_BUILD)/keys/views.key: $(FLOW_BUILD)/8_metal_final.odb $(FLOW_BUILD)/7_eco_final.odb FORCE
+	$(call flow_key,$(FLOW_BUILD)/8_metal_final.odb $(FLOW_BUILD)/7_eco_final.odb $(FLOW_COMMON) constraints/aniso.shift.sdc flow/views.tcl)
 $(BACKEND_VIEWS)/aniso.lef: $(FLOW_BUILD)/keys/views.key
 	$(FLOW_STAGE) views_abstract env VIEW=abstract $(FLOW_OPENROAD) flow/views.tcl
+	$(FLOW_STAGE) views_netlist env VIEW=netlist $(FLOW_OPENROAD) flow/views.tcl
 $(BACKEND_VIEWS)/aniso_%.lib: $(FLOW_BUILD)/keys/views.key
 	$(FLOW_STAGE) views_$* env VIEW=$* $(FLOW_OPENROAD) flow/views.tcl
 $(BACKEND_VIEWS)/aniso.%.sdc: $(FLOW_BUILD)/keys/views.key
@@ -61,7 +63,40 @@ $(FLOW_BUILD)/7_eco_final.gds: $(FLOW_BUILD)/keys/eco.key
 	    $(FLOW_OPENROAD) flow/eco_check.tcl; shift=$$?; \
 	  wait $$func; test $$? -eq 0 -a $$shift -eq 0
 
-.PHONY: cts grt route final views eco signoff-full signoff-release
+# Metal-only revision of the base's final database: the change list
+# connects spare cells and reroutes only what changed. Then the
+# revision's extraction, its GDS with the base's fill, and its timing in
+# both modes at SS, TT and FF.
+METAL_CHANGES := eco/metal_1.txt
+$(FLOW_BUILD)/keys/metal.key: $(FLOW_BUILD)/7_eco_final.odb FORCE
+	$(call flow_key,$< $(METAL_CHANGES) $(FLOW_COMMON) flow/corners.tcl flow/eco_metal.tcl flow/eco.tcl flow/eco_check.tcl flow/finish.tcl constraints/aniso.shift.sdc,threads=$(BACKEND_ROUTE_THREADS))
+$(FLOW_BUILD)/8_metal_final.gds: $(FLOW_BUILD)/keys/metal.key
+	$(FLOW_STAGE) metal env METAL_CHANGES=$(METAL_CHANGES) $(BACKEND_OPENROAD_ROUTE) flow/eco_metal.tcl
+	$(FLOW_STAGE) metal_extract env ECO_STEP=extract ECO_SOURCE=$(FLOW_BUILD)/8_metal.odb \
+	  ECO_SPEF=$(FLOW_BUILD)/8_metal.spef ECO_STATUS=$(FLOW_BUILD)/8_metal.status $(BACKEND_OPENROAD_ROUTE) flow/eco.tcl
+	cat $(FLOW_BUILD)/8_metal.status
+	$(FLOW_STAGE) metal_final env FINISH_SOURCE=$(FLOW_BUILD)/8_metal.odb FINISH_STEM=$(FLOW_BUILD)/8_metal_final FINISH_FILL=0 \
+	  $(FLOW_OPENROAD) flow/finish.tcl
+	$(FLOW_STAGE) metal_check_func env ECO_MODE=func ECO_CHECK_SOURCE=$(FLOW_BUILD)/8_metal.odb ECO_CHECK_SPEF=$(FLOW_BUILD)/8_metal.spef \
+	  $(FLOW_OPENROAD) flow/eco_check.tcl & func=$$!; \
+	  env FLOW_SDC=constraints/aniso.shift.sdc $(FLOW_STAGE) metal_check_shift env ECO_MODE=shift \
+	    ECO_CHECK_SOURCE=$(FLOW_BUILD)/8_metal.odb ECO_CHECK_SPEF=$(FLOW_BUILD)/8_metal.spef \
+	    $(FLOW_OPENROAD) flow/eco_check.tcl; shift=$$?; \
+	  wait $$func; test $$? -eq 0 -a $$shift -eq 0
+$(FLOW_BUILD)/8_metal_final.odb: $(FLOW_BUILD)/8_metal_final.gds
+
+# spare cells of the base and of the metal revision, and the report's
+# self-test on the base with one cluster taken out
+$(FLOW_BUILD)/reports/spares_base.txt: $(FLOW_BUILD)/7_eco_final.odb scripts/spare_report.tcl
+	env SPARE_ODB=$< openroad -no_splash -exit scripts/spare_report.tcl > $@.new; status=$$?; grep '^spare_report' $@.new; \
+	  test $$status -eq 0 && mv $@.new $@
+$(FLOW_BUILD)/reports/spares_metal.txt: $(FLOW_BUILD)/8_metal_final.odb scripts/spare_report.tcl
+	env SPARE_ODB=$< openroad -no_splash -exit scripts/spare_report.tcl > $@.new; status=$$?; grep '^spare_report' $@.new; \
+	  test $$status -eq 0 && mv $@.new $@
+spare-report: $(FLOW_BUILD)/reports/spares_base.txt $(FLOW_BUILD)/reports/spares_metal.txt
+	tests/run_spare_report.sh $(FLOW_BUILD)/7_eco_final.odb
+
+.PHONY: cts grt route final views eco metal spare-report signoff-full signoff-release
 cts: $(FLOW_BUILD)/4_cts.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
@@ -69,6 +104,7 @@ final: $(FLOW_BUILD)/6_final.gds
 views: $(BACKEND_VIEWS)/aniso.lef $(BACKEND_VIEWS)/aniso.func.sdc $(BACKEND_VIEWS)/aniso.shift.sdc \
   $(BACKEND_VIEWS)/aniso_ss.lib $(BACKEND_VIEWS)/aniso_ff.lib
 eco: $(FLOW_BUILD)/7_eco_final.gds
+metal: $(FLOW_BUILD)/8_metal_final.gds
 $(FLOW_BUILD)/7_eco_final.odb: $(FLOW_BUILD)/7_eco_final.gds
 # Full sign-off on the database after the ECO round, which
 # signoff/aniso.toml names, and on the views that [[rebuilt]] compares with
@@ -76,15 +112,15 @@ $(FLOW_BUILD)/7_eco_final.odb: $(FLOW_BUILD)/7_eco_final.gds
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 BACKEND_REBUILT := $(addprefix $(BACKEND_VIEWS)/,aniso.lef aniso_ss.lib aniso_ff.lib)
-signoff-full: $(FLOW_BUILD)/7_eco_final.gds $(FLOW_BUILD)/synth/aniso.v $(BACKEND_REBUILT)
+signoff-full: $(FLOW_BUILD)/8_metal_final.gds $(FLOW_BUILD)/7_eco_final.gds $(FLOW_BUILD)/synth/aniso.v $(BACKEND_REBUILT)
 	signoff run signoff/aniso.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/full
 
 # The release bars on a finished build: nothing may be open. Run it after a
 # whole 'make signoff' from an empty build.
-signoff-release: $(FLOW_BUILD)/7_eco_final.gds $(FLOW_BUILD)/synth/aniso.v $(BACKEND_REBUILT)
+signoff-release: $(FLOW_BUILD)/8_metal_final.gds $(FLOW_BUILD)/7_eco_final.gds $(FLOW_BUILD)/synth/aniso.v $(BACKEND_REBUILT)
 	signoff run signoff/aniso.toml -j 8 --release --out build/signoff/release
 
 # picture of the routed block
-$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/7_eco_final.odb flow/image.tcl
-	$(FLOW_STAGE) image_routed env QT_QPA_PLATFORM=offscreen IMAGE_SOURCE=$(FLOW_BUILD)/7_eco_final.odb \
+$(FLOW_BUILD)/routed.png: $(FLOW_BUILD)/8_metal_final.odb flow/image.tcl
+	$(FLOW_STAGE) image_routed env QT_QPA_PLATFORM=offscreen IMAGE_SOURCE=$(FLOW_BUILD)/8_metal_final.odb \
 	  IMAGE_FILE=$(FLOW_BUILD)/routed.png $(FLOW_OPENROAD) flow/image.tcl

@@ -65,13 +65,71 @@ proc read_constraints {} {
   }
 }
 
+# Drop the spare flops' clock pins from check_setup's list of unclocked
+# register pins. They are tied low on purpose and take no clock until an
+# ECO puts them on a leaf. A listed pin that is not such a tied spare clock
+# keeps the whole list in the report.
+proc spare_clocks_removed {report} {
+  set kept {}
+  set listed {}
+  set header ""
+  foreach line [concat [split $report \n] [list ""]] {
+    if {[regexp {unclocked register/latch pins?\.$} $line]} {
+      set header $line
+      continue
+    }
+    if {$header ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
+      lappend listed $pin
+      continue
+    }
+    if {$header ne ""} {
+      set others 0
+      foreach pin $listed {
+        if {![spare_clock_tied $pin]} {
+          incr others
+        }
+      }
+      if {$others} {
+        lappend kept $header
+        foreach pin $listed {
+          lappend kept "  $pin"
+        }
+      }
+      set header ""
+      set listed {}
+    }
+    lappend kept $line
+  }
+  return [string trimright [join $kept \n]]
+}
+
+proc spare_clock_tied {pin} {
+  if {![regexp {^(spare_c[^/]*)/CLK$} $pin -> name]} {
+    return 0
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Stop on anything that check_setup reports: an unconstrained endpoint, an
 # unclocked register, a port without a delay or a combinational loop.
 proc check_constraints {stage} {
   global flow_build
   sta::redirect_string_begin
   check_setup -verbose
-  set report [sta::redirect_string_end]
+  set report [spare_clocks_removed [sta::redirect_string_end]]
   set file [open $flow_build/reports/$stage.check_setup.txt w]
   puts -nonewline $file $report
   close $file
@@ -95,6 +153,11 @@ proc load_stage {odb} {
     source $platform/setRC.tcl
     set_routing_layers -signal M2-M7 -clock M4-M7
   }
+}
+
+# spare cells, by the name that flow/spares.tcl gives them
+proc is_spare {inst} {
+  return [string match spare_c* [$inst getName]]
 }
 
 proc save_stage {odb} {

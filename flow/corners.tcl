@@ -91,6 +91,7 @@ proc report_clock_pin_slew {stage level} {
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    if {[is_spare $inst]} continue
     if {[$master isBlock]} {
       set names {rclk wclk}
     } elseif {[$master isSequential]} {

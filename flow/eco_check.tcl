@@ -8,9 +8,11 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 set mode $::env(ECO_MODE)
 set corners {ss tt ff}
-load_corners $flow_build/7_eco.odb $corners
+set source_odb [expr {[info exists ::env(ECO_CHECK_SOURCE)] ? $::env(ECO_CHECK_SOURCE) : "$flow_build/7_eco.odb"}]
+set spef [expr {[info exists ::env(ECO_CHECK_SPEF)] ? $::env(ECO_CHECK_SPEF) : "$flow_build/7_eco.spef"}]
+load_corners $source_odb $corners
 foreach corner $corners {
-  read_spef -corner $corner $flow_build/7_eco.spef
+  read_spef -corner $corner $spef
 }
 report_corners eco_check_$mode $corners
 report_clock_pin_slew eco_check_$mode 55

@@ -7,9 +7,11 @@ read_db $source_odb
 set block [ord::get_db_block]
 
 # Fill every row. Decap cells are left out because they can break spacing
-# to wires that are already routed.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-global_connect
+# to wires that are already routed. A metal revision keeps the base's fill.
+if {![info exists ::env(FINISH_FILL)] || $::env(FINISH_FILL)} {
+  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+  global_connect
+}
 check_placement -verbose
 
 # report the filled share of the rows

@@ -91,7 +91,7 @@ $(FLOW_BUILD)/2_5_pdn.odb: $(FLOW_BUILD)/keys/pdn.key
 # The key holds the thread count, because mirroring orients a few cells
 # differently at another count.
 $(FLOW_BUILD)/keys/place.key: $(FLOW_BUILD)/2_5_pdn.odb FORCE
-	$(call flow_key,$< $(FLOW_PLANNED) flow/place.tcl,threads=$(FLOW_THREADS))
+	$(call flow_key,$< $(FLOW_PLANNED) flow/spares.tcl flow/place.tcl,threads=$(FLOW_THREADS))
 $(PLACED_ODB): $(FLOW_BUILD)/keys/place.key
 	$(FLOW_STAGE) place $(FLOW_OPENROAD) flow/place.tcl
 	mkdir -p $(FLOW_BUILD)/place
@@ -122,7 +122,12 @@ $(FLOW_REPORTS)/flow_check.txt: $(FLOW_BUILD)/keys/flow_check.key
 	$(FLOW_STAGE) flow_check $(FLOW_OPENROAD) scripts/flow_check.tcl
 	cp $(FLOW_BUILD)/logs/flow_check.log $@
 
-.PHONY: synth synth-lanes scan floorplan macros pins pdn place chains flow-reports flow-check flow flow-times flow-clean
+# spare cells of the placed database
+$(FLOW_REPORTS)/spares_placed.txt: $(PLACED_ODB) scripts/spare_report.tcl
+	env SPARE_ODB=$< openroad -no_splash -exit scripts/spare_report.tcl > $@.new; status=$$?; grep '^spare_report' $@.new; \
+	  test $$status -eq 0 && mv $@.new $@
+
+.PHONY: synth synth-lanes scan floorplan macros pins pdn place chains flow-reports flow-check spare-report-placed flow flow-times flow-clean
 synth: $(FLOW_BUILD)/synth/aniso.v
 synth-lanes: $(FLOW_BUILD)/synth/cell_counts.txt
 	@cat $<
@@ -136,6 +141,7 @@ chains: $(FLOW_BUILD)/3_1_chains.odb
 flow-reports: $(FLOW_REPORTS)/place_timing.txt
 	@cat $(FLOW_REPORTS)/place_timing.txt
 flow-check: $(FLOW_REPORTS)/flow_check.txt flow-reports
+spare-report-placed: $(FLOW_REPORTS)/spares_placed.txt
 flow: flow-check synth-lanes
 
 flow-times:

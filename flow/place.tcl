@@ -132,6 +132,10 @@ global_placement -density 0.62
 release_passthru
 fence_passthru
 
+# Add the spare clusters where the placement leaves room.
+source flow/spares.tcl
+insert_spares
+
 # Buffer the ports, then repair slew, capacitance and fanout. Port buffers
 # of the pass-through join its fences.
 estimate_parasitics -placement
@@ -144,6 +148,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
+fix_spares
 
 # repair setup at the slow corner
 estimate_parasitics -placement

@@ -78,6 +78,7 @@ proc scan_flops {var} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    if {[is_spare $inst]} continue
     if {![string match SDFH* [$master getName]]} {
       error "chains: [$inst getName] is [$master getName], not a scan flop"
     }

@@ -7,8 +7,11 @@ repair adds, measured as in run hold-1: sign-off's power report by instance
 Release 1.0 had 8,575 of them, at 1.121 mW, so the target is 0.561 mW. Three
 attempts, each from a different cause, missed it. The first is the flow of
 release 1.1; the other two were trials, judged at the tree and at global
-route, and are not in that flow. Their code is commit 6897c1c, on the
-branch ``trial-power`` and not on ``main``.
+route, and are not in that flow. What is kept of their code is in
+``runs/trials/``: gates-1 as a patch to ``flow/cts.tcl`` of commit c8552cb,
+and trim-1's driver script. The procedure that trim-1 added to
+``flow/corners.tcl`` (``trim_hold_cells``) is not kept, so trim-1 can't be
+run again from this repository.
 
 Attempt 1: scan order on the tree's leaves and hold margins by class
 --------------------------------------------------------------------
@@ -74,7 +77,7 @@ mean FF arrival was more than 5 ps after the mean got a BUFx4 of its own
 beside it, hung on its own net or one of the three above it, whichever
 brought the median register closest to 10 ps before the mean at SS
 (``hang_buffers``, as for the port registers). It ran on route-9's stitched
-chains (``3_1_chains.odb``) with the tree stage of commit 6897c1c, four
+chains (``3_1_chains.odb``) with the tree stage of ``runs/trials/gates-1_cts.patch``, four
 threads.
 
 Three gates qualified: the entry gate (272 registers, 13.1 ps late at FF),
@@ -110,7 +113,7 @@ more for what fell below its margin, followed by the stage's setup pass.
 placement and global-route parasitics alike, so the trim removes cells in
 the database and works on placement estimates, in rounds with a new
 estimate each (3 rounds). It ran from route-9's global-route database
-(``scripts/trials/trim_trial.tcl`` of commit 6897c1c, four threads).
+(``runs/trials/trim-1_trial.tcl``, four threads).
 
 The trim removed 379 cells (376 of the register class) and swapped 2,014
 (1,344 to HB1xp67, 212 to HB2xp67, 458 to HB3xp67); the new global route

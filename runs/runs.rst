@@ -273,7 +273,7 @@ are at SS (0.63 V, 100 C) with the ``func`` constraints at 1.176 ns.
      - 12,548 um2 of cells, 3,465 delay cells, 95,143 placed cells
      - ``release-1.1.rst``
    * - gates-1
-     - 6897c1c (branch ``trial-power``)
+     - c8552cb and ``runs/trials/gates-1_cts.patch``
      - trial: clock gates of input-capture registers hung earlier at the
        tree stage, from route-9's stitched chains; stopped at the
        global-route stage's first estimate (``l1_`` hold -65.2 ps against
@@ -286,7 +286,7 @@ are at SS (0.63 V, 100 C) with the ``func`` constraints at 1.176 ns.
      - n/a
      - ``power-1.rst``
    * - trim-1
-     - 6897c1c (branch ``trial-power``)
+     - c8552cb and ``runs/trials/trim-1_trial.tcl`` (its trim procedure is not kept)
      - trial: delay cells removed or made smaller where their paths keep
        the margin, at the global-route stage, from route-9's global-route
        database

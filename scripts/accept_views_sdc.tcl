@@ -48,6 +48,51 @@ sta::redirect_string_begin
 check_setup -verbose
 set report [sta::redirect_string_end]
 puts "sdc: clocks [lsort [lmap clock [all_clocks] {get_full_name $clock}]]"
+
+# The spare flops' clock pins are tied low and take no clock. They are
+# counted and left out of the list of unclocked register pins; any other
+# pin on that list stays.
+proc tied_spare_clock {name} {
+  if {![regexp {^spare_c[^/]*/CLK$} $name]} {
+    return 0
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]] -filter "direction == output"] {
+    if {[string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set kept {}
+set spare_clocks 0
+set section ""
+foreach line [split [string trim $report] \n] {
+  if {[regexp {^Warning: There (are|is) \d+ unclocked register/latch pins?\.$} $line]} {
+    set section unclocked
+    set listed {}
+    continue
+  }
+  if {$section eq "unclocked" && [regexp {^\s+(\S+)$} $line -> name]} {
+    if {[tied_spare_clock $name]} {
+      incr spare_clocks
+    } else {
+      lappend listed $line
+    }
+    continue
+  }
+  if {$section eq "unclocked"} {
+    if {[llength $listed]} {
+      lappend kept "Warning: There are [llength $listed] unclocked register/latch pins." {*}$listed
+    }
+    set section ""
+  }
+  lappend kept $line
+}
+if {$section eq "unclocked" && [llength $listed]} {
+  lappend kept "Warning: There are [llength $listed] unclocked register/latch pins." {*}$listed
+}
+set report [join $kept \n]
+puts "sdc: $spare_clocks spare flop clock pins tied low, left out of the unclocked list"
 # In shift mode scan_en holds every clock gate's SE pin at 1, and OpenSTA
 # then passes no clock edge through the gate, so the registers behind the
 # gates and the ports that they drive read as unconstrained here, although

@@ -269,6 +269,7 @@ set flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [$master isBlock]} continue
+  if {[string match spare_c* [$inst getName]]} continue
   set name [$master getName]
   if {[string match ICG*_ASAP7_75t_L $name]} {
     if {![from_port [$inst findITerm SE] scan_en]} {

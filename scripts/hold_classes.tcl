@@ -254,7 +254,7 @@ set same_gate 0
 set hop_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![string match SDFH* [$master getName]]} continue
+  if {![string match SDFH* [$master getName]] || [string match spare_c* [$inst getName]]} continue
   set net [[$inst findITerm SI] getNet]
   set cells 0
   set from ""

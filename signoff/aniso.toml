@@ -2,10 +2,16 @@ include = "signoff/aniso.limits.toml"
 design = "design.json"
 patience = 4
 
+# The release is the metal revision of the base's final database.
 [files]
 synth = "build/flow/synth/aniso.v"
-odb = "build/flow/7_eco_final.odb"
-gds = "build/flow/7_eco_final.gds"
+odb = "build/flow/8_metal_final.odb"
+gds = "build/flow/8_metal_final.gds"
+
+[frozen]
+start = "build/flow/7_eco_final.odb"
+keep = ["ports", "logic", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the metal revision connects spare cells and reroutes the changed nets on the base's final database; no cell, fill or pin may change"
 
 [[macro]]
 name = "fakeregfile_128x64"

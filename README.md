@@ -35,7 +35,7 @@ failing test.
 
 ## Targets and results
 
-Release 1.1 is commit 1789876 (tag `release-1.1`), and the block is
+Release 1.1 is commit 1789876, and the block is
 signed off at it: in run release-1.1 its `make signoff` ended SIGNOFF PASS
 (30 passed, among them `lock`, `rebuilt` and `record`, and 4 of 4 goals;
 not applicable: `frozen`, `antenna`, `levels` and `faults`), and its
@@ -61,7 +61,7 @@ release 1.1 target is missed: the delay cells' own power fell by 35%, not
 by half (second table, and Open items); `tb/pending` lists it as the
 project's own row, under which no sign-off check fails.
 
-Release 1.0 is commit e2ff31a (tag `release-1.0`), signed off in run
+Release 1.0 is commit e2ff31a, signed off in run
 release-1.0 (`runs/release-1.0.rst`): SIGNOFF PASS in a clean clone from
 an empty build and in its `--release` run. The figures below come from the
 runs named in the last column, with their commits; `runs/runs.rst` lists
@@ -198,7 +198,7 @@ signoff/aniso.toml` counts as signed off.
   that trimmed the delay cells that repair made longer than their paths
   need (3,465 to 3,213 cells at global route, but the input paths' cells
   stayed, and the projection is 0.584 mW at best). Neither trial is in the
-  flow; their code is on the branch `trial-power` (6897c1c). `tb/pending`
+  flow; what is kept of their code is in `runs/trials/`. `tb/pending`
   lists the target as the project's own row, since no sign-off check fails
   under it. 0.513 mW of it is on the 1,741 delay
   cells of the input-port paths, which toggle with the port data: the
