@@ -104,6 +104,14 @@ if {$remove} {
   }
   set most [lindex [lsort -stride 2 -index 1 -integer -decreasing $served] 0]
   foreach inst [dict get $clusters $most] {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 0
+      }
+    }
+  }
+  foreach inst [dict get $clusters $most] {
     odb::dbInst_destroy $inst
   }
   dict unset clusters $most
