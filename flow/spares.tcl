@@ -229,7 +229,7 @@ proc insert_spares {} {
     set members {}
     foreach kind {flop gate} {
       set tie [odb::dbInst_create $block [$db findMaster $spare_tie] ${prefix}_tie_$kind]
-      set net [odb::dbNet_create $block ${prefix}_tie_$kind]
+      set net [odb::dbNet_create $block ${prefix}_tie_${kind}_net]
       [$tie findITerm L] connect $net
       dict set ties $kind $net
       lappend members $tie
