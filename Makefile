@@ -21,6 +21,7 @@ lanes:
 
 eco-status:
 	tests/run_eco_status.sh
+	tests/run_eco_round.sh self-test
 
 ring-chain:
 	tests/run_ring_chain.sh
@@ -49,7 +50,8 @@ scan-sim-final: $(FLOW_BUILD)/8_metal_final.odb
 # signoff/aniso.toml), so it starts once the views are written; with make -j 2
 # it then runs beside their acceptance and the simulations. Give make -k, so
 # that a failed target leaves the rest made.
-signoff: signoff-full scan-sim-final xcheck flow-check views accept-views spare-report doc/images/aniso_routed.png
+signoff: signoff-full scan-sim-final xcheck flow-check views accept-views spare-report doc/images/aniso_routed.png \
+  doc/images/aniso_spares.png
 
 signoff-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/rtl
@@ -62,3 +64,7 @@ doc/images/aniso_placed.png: $(FLOW_BUILD)/place.png
 	convert $< -resize 800x -colors 64 $@
 doc/images/aniso_routed.png: $(FLOW_BUILD)/routed.png
 	convert $< -resize 800x -colors 64 $@
+
+# spare clusters of the metal revision, those in use larger
+doc/images/aniso_spares.png: $(FLOW_BUILD)/8_metal_final.odb scripts/spare_picture.py
+	openroad -python -no_splash scripts/spare_picture.py $< $@

@@ -379,6 +379,48 @@ The model sees each pin as a lumped capacitance (the pin's wire and loads).
 Your driver into that capacitance is a little slower than into the RC
 network the flat block sees, which the acceptance below measures.
 
+Metal revisions
+---------------
+
+The base layers hold 63 clusters of spare cells (the plan's Spare cells
+section), so that a late fix can be made in metal only. A metal revision
+starts from the base's final database, connects spare cells in place of
+their tie cells and reroutes only the nets that change. No cell is added,
+removed, moved or resized, and the fill stays, so the masks below the
+first metal cut, the cells' own shapes and the pins are those of the base.
+Sign-off's ``frozen`` check compares each revision with the base and must
+pass.
+
+A revision is delivered as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - In a metal revision
+   * - GDS, DEF
+     - New. Only signal wires and vias on M1 to M7 differ from the base.
+   * - LEF
+     - Unchanged, byte for byte. ``make views`` writes it from the base,
+       and fails if the revision's own abstract differs from it.
+   * - Verilog netlist
+     - New. The used spares appear in the nets that they join.
+   * - SPEF
+     - New, from the revision's extraction.
+   * - Liberty (SS and FF)
+     - New. The arcs through the changed paths move, and the others can
+       move by small amounts as the rerouted nets' neighbours change.
+   * - SDC (both modes)
+     - Regenerated. The budgets and reference pins are those of the base
+       unless the change touches a port register.
+
+At the top you replace the GDS, DEF, netlist, SPEF and Liberty files and
+time the top again. The floorplan, the placement of the block, its pins and
+its supply connections stay as they are. The spare flops' clock pins are
+tied low, so ``check_setup`` on the netlist lists them (252 pins named
+``spare_c*/CLK``) as unclocked registers; they take no clock and need no
+constraint.
+
 Estimates
 ---------
 

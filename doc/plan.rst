@@ -702,14 +702,25 @@ pins of commutative inputs and removes buffers, which changes nets whose
 cells stay where they were. An earlier round that rerouted only the nets of
 changed cells left those nets with wires ending on the wrong pins, and the
 router stopped, so route-3 and route-4 routed the whole block again and
-moved hold by 24 ps on one scan hop. The router also recomputes the pin
-access of an untouched cell that abuts a changed one, and it stopped with
-DRT-1231 where such a cell's old wire no longer met a valid access point,
-so the nets of every cell within 1 um of a changed cell, in its row and in
-the rows above and below, are routed again too (with the row alone, run
-eco-1 stopped at a flop's SE pin in the next row). A DRT-1231 that still
-occurs takes the wires of that cell's nets and of the cells within 3 um off
-and runs the router again, twice at the most.
+moved hold by 24 ps on one scan hop.
+
+After its first pass, the router takes a kept net's pins from the wire
+ends and vias that lie on them inside each worker, and it stops with
+DRT-1231 when none of that pin's access points lies inside the same
+worker. The last routing can leave a wire end on a flop's M2 pin shape
+exactly on a gcell line, a few nanometres from the pin's nearest access
+point across it, and the router's later passes use those lines as worker
+edges. Release 1.1's routed block has 35 such ends, all on D, SE and SI
+pins of SDFH flops, and one of them stopped a round in its third pass
+(run eco-2). Every kept net with a wire end or via on a pin away from that
+pin's stored access points is therefore routed again as well
+(``flow/access.tcl``). A router stop fails the round, and the block is
+saved as it went into the router. The rule of rerouting the nets of every
+cell within 1 um of a change, and the retry after a stop, which earlier
+rounds used against the same stop without finding its cause, are gone.
+``make eco-round-test`` runs one round on a copy of the routed base with
+the setup target raised by 30 ps, so that it changes cells, and fails
+unless the router finishes at its first attempt.
 
 The rounds end when the extracted block meets setup at SS and hold at SS
 and FF with no slew or capacitance violation, or after three. The stage

@@ -53,7 +53,7 @@ $(BACKEND_VIEWS)/aniso.%.sdc: $(FLOW_BUILD)/keys/views.key
 # fill and GDS, then timing in both modes at SS, TT and FF. The stage fails
 # when a setup or hold miss remains, and leaves its databases for diagnosis.
 $(FLOW_BUILD)/keys/eco.key: $(FLOW_BUILD)/6_final.odb FORCE
-	$(call flow_key,$< $(FLOW_COMMON) flow/eco.sh flow/eco_status.sh flow/eco.tcl flow/eco_check.tcl flow/corners.tcl flow/finish.tcl constraints/aniso.shift.sdc,threads=$(BACKEND_ROUTE_THREADS))
+	$(call flow_key,$< $(FLOW_COMMON) flow/eco.sh flow/eco_status.sh flow/eco.tcl flow/access.tcl flow/eco_check.tcl flow/corners.tcl flow/finish.tcl constraints/aniso.shift.sdc,threads=$(BACKEND_ROUTE_THREADS))
 $(FLOW_BUILD)/7_eco_final.gds: $(FLOW_BUILD)/keys/eco.key
 	env FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(BACKEND_ROUTE_THREADS) PROBE_LANES=$(PROBE_LANES) flow/eco.sh
 	$(FLOW_STAGE) eco_final env FINISH_SOURCE=$(FLOW_BUILD)/7_eco.odb FINISH_STEM=$(FLOW_BUILD)/7_eco_final \
@@ -69,7 +69,7 @@ $(FLOW_BUILD)/7_eco_final.gds: $(FLOW_BUILD)/keys/eco.key
 # both modes at SS, TT and FF.
 METAL_CHANGES := eco/metal_1.txt
 $(FLOW_BUILD)/keys/metal.key: $(FLOW_BUILD)/7_eco_final.odb FORCE
-	$(call flow_key,$< $(METAL_CHANGES) $(FLOW_COMMON) flow/corners.tcl flow/eco_metal.tcl flow/eco.tcl flow/eco_check.tcl flow/finish.tcl constraints/aniso.shift.sdc,threads=$(BACKEND_ROUTE_THREADS))
+	$(call flow_key,$< $(METAL_CHANGES) $(FLOW_COMMON) flow/corners.tcl flow/access.tcl flow/eco_metal.tcl flow/eco.tcl flow/eco_check.tcl flow/finish.tcl constraints/aniso.shift.sdc,threads=$(BACKEND_ROUTE_THREADS))
 $(FLOW_BUILD)/8_metal_final.gds: $(FLOW_BUILD)/keys/metal.key
 	$(FLOW_STAGE) metal env METAL_CHANGES=$(METAL_CHANGES) $(BACKEND_OPENROAD_ROUTE) flow/eco_metal.tcl
 	$(FLOW_STAGE) metal_extract env ECO_STEP=extract ECO_SOURCE=$(FLOW_BUILD)/8_metal.odb \
@@ -96,7 +96,14 @@ $(FLOW_BUILD)/reports/spares_metal.txt: $(FLOW_BUILD)/8_metal_final.odb scripts/
 spare-report: $(FLOW_BUILD)/reports/spares_base.txt $(FLOW_BUILD)/reports/spares_metal.txt
 	tests/run_spare_report.sh $(FLOW_BUILD)/7_eco_final.odb
 
-.PHONY: cts grt route final views eco metal spare-report signoff-full signoff-release
+# All-layer ECO round on a copy of the routed base with the setup target
+# raised by 30 ps, so that it changes cells: the router must finish at its
+# first attempt.
+eco-round-test: $(FLOW_BUILD)/6_final.odb
+	ECO_ROUND_BASE=$(FLOW_BUILD)/6_final.odb ECO_ROUND_WORK=build/eco_round \
+	  FLOW_THREADS=$(BACKEND_ROUTE_THREADS) tests/run_eco_round.sh
+
+.PHONY: cts grt route final views eco metal spare-report eco-round-test signoff-full signoff-release
 cts: $(FLOW_BUILD)/4_cts.odb
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/access.tcl
 
 set ::clock_tree_built 1
 set step $::env(ECO_STEP)
@@ -74,12 +75,24 @@ if {$step eq "extract"} {
 
 set round $::env(ECO_ROUND)
 set target $::env(ECO_TARGET)
+
+# ECO_SETUP_RAISE (ps, from flow/eco.sh) raises the setup target above the
+# stage's own 10 ps, so that a round can be run on a block that meets timing.
+set setup_raise [expr {[info exists ::env(ECO_SETUP_RAISE)] ? $::env(ECO_SETUP_RAISE) : 0}]
+if {![string is double -strict $setup_raise] || $setup_raise < 0} {
+  error "eco: ECO_SETUP_RAISE must be a number of ps, not negative, not '$setup_raise'"
+}
+set setup_margin [expr {10 + $setup_raise}]
+puts "eco: round $round repairs setup to $setup_margin ps"
+
 foreach corner {ss ff} {
   read_spef -corner $corner $spef
 }
 report_corners eco_before_$round
 
-# Record every cell and the pins of every net before the edits.
+# Take the fill out, then record every cell and the pins of every net
+# before the edits.
+remove_fillers
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -134,7 +147,6 @@ proc estimate_changed_nets {nets_before} {
 
 # Start the incremental global route before any edit, so that it records
 # every net that the edits touch.
-remove_fillers
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.1
@@ -232,7 +244,7 @@ if {$round == 1} {
 # estimated after repair_design, together with the nets that it changes.
 repair_design -slew_margin 30 -cap_margin 30
 estimate_changed_nets $nets_before
-repair_timing -setup -setup_margin 10 -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 estimate_changed_nets $nets_before
 free_hold_cells
 repair_timing -hold -hold_margin 10 -setup_margin 10
@@ -262,57 +274,39 @@ foreach inst $held {
 # inputs and removes buffers, which changes nets whose cells stay where they
 # were: rerouting only the nets of changed cells left those nets with wires
 # that ended on the wrong pins.
-set touched {}
 set changed {}
-set rows {}
+set added 0
+set resized 0
+set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq \
-        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } else {
+    lassign [dict get $cells_before $name] master location orient
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+    } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+      incr moved
+    } else {
+      continue
+    }
+  }
   lappend changed $inst
 }
-
-# A cell's pin access depends on the cells around it, so the router
-# recomputes it for an untouched cell near a changed one and then stops
-# with DRT-1231 where the cell's old wire no longer reaches a valid access
-# point (route-4's round 2, at u_ring.u_node.reload_seen SI, beside a
-# changed cell in its row; a round on route-4's block with same-row
-# neighbours only, run eco-1, at a flop's SE pin). The nets of
-# every cell within 1 um of a changed cell, in its row and in the rows
-# above and below it, are routed again too.
-set reach [expr {[$block getDbUnitsPerMicron] * 1}]
-proc cells_around {rows inst reach} {
-  set box [$inst getBBox]
-  set found {}
-  set height [expr {[$box yMax] - [$box yMin]}]
-  foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [$box yMax]] {
-    if {![dict exists $rows $y]} continue
-    foreach entry [dict get $rows $y] {
-      lassign $entry x_min x_max other
-      if {$x_max >= [$box xMin] - $reach && $x_min <= [$box xMax] + $reach && $other ne $inst} {
-        lappend found $other
-      }
-    }
-  }
-  return $found
-}
-proc touch_cell_nets {cells touched_var} {
-  upvar 1 $touched_var touched
-  foreach cell $cells {
-    foreach iterm [$cell getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      dict set touched [$net getName] 1
-    }
+set removed 0
+foreach name [dict keys $cells_before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
   }
 }
-set neighbours 0
+set touched {}
 foreach inst $changed {
-  set cells [cells_around $rows $inst $reach]
-  incr neighbours [llength $cells]
-  touch_cell_nets [concat [list $inst] $cells] touched
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] 1
+  }
 }
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -321,6 +315,13 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
+
+set off_access [off_access_nets $touched]
+dict for {name where} $off_access {
+  puts "eco: net $name meets $where away from the pin's access points"
+  dict set touched $name 1
+}
+
 set destroyed 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -331,42 +332,21 @@ foreach name [dict keys $touched] {
     incr destroyed
   }
 }
-puts "eco: round $round, [llength $changed] cells added, resized or moved, $neighbours neighbours, [dict size $touched] nets to route again, $destroyed wires taken off"
+puts "eco: round $round, [llength $changed] cells added, resized or moved, [dict size $off_access] nets off their access points, [dict size $touched] nets to route again, $destroyed wires taken off"
+puts "eco: round $round, $added cells added, $resized resized, $moved moved, $removed removed"
 
-# route the touched nets
+# Route the touched nets. A router stop fails the round, and the block is
+# saved as it went into the router, for diagnosis.
 global_route -end_incremental \
   -congestion_report_file $flow_build/reports/7_eco_${round}_congestion.rpt
-# Should the router still stop with DRT-1231 at a pin, the wires of that
-# cell's nets and of the cells around it are taken off and it runs again,
-# twice at the most.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc $flow_build/reports/7_eco_${round}_drc.rpt \
-      -save_guide_updates \
-      -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt > 2 || ![regexp {DRT-1231\] Pin (\S+)/\S+ does not have access point} $output -> name]} {
-    error $message
-  }
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: DRT-1231 at $name, which is not in the block"
-  }
-  set again {}
-  touch_cell_nets [concat [list $inst] [cells_around $rows $inst [expr {3 * $reach}]]] again
-  set taken 0
-  foreach net_name [dict keys $again] {
-    set wire [[$block findNet $net_name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr taken
-    }
-  }
-  puts "eco: DRT-1231 at $name, $taken more wires taken off around it, routing again"
+if {[catch {
+  detailed_route \
+    -output_drc $flow_build/reports/7_eco_${round}_drc.rpt \
+    -save_guide_updates \
+    -verbose 1
+} message]} {
+  save_stage $flow_build/7_eco_${round}_unrouted.odb
+  error "eco: detailed route of round $round stopped: $message"
 }
 set antennas [check_antennas -report_file $flow_build/reports/7_eco_${round}_antennas.rpt]
 puts "eco: $antennas antenna violations"

@@ -2,6 +2,7 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+source flow/access.tcl
 
 set ::clock_tree_built 1
 set source_odb [expr {[info exists ::env(METAL_SOURCE)] ? $::env(METAL_SOURCE) : "$flow_build/7_eco_final.odb"}]
@@ -174,7 +175,15 @@ foreach line [split [read $file] \n] {
   incr count
 }
 close $file
-puts "eco_metal: $count changes, [llength $used] spares used, [dict size $touched] nets to route"
+puts "eco_metal: $count changes, [llength $used] spares used, [dict size $touched] nets changed"
+
+# Route again every kept net whose wire meets a pin away from the pin's
+# access points (flow/access.tcl), or the router can stop with DRT-1231.
+set off_access [off_access_nets $touched]
+dict for {name where} $off_access {
+  puts "eco_metal: net $name meets $where away from the pin's access points"
+  dict set touched $name 1
+}
 
 # Take the old wires of every touched net off, the tie nets included,
 # since each lost a spare input that its wire still reaches.
@@ -184,6 +193,7 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy $wire
   }
 }
+puts "eco_metal: [dict size $off_access] nets off their access points, [dict size $touched] nets to route"
 global_route -end_incremental \
   -congestion_report_file $flow_build/reports/8_metal_congestion.rpt
 

@@ -7,11 +7,16 @@
 
 # Check that a status file shows setup at SS and hold at SS and FF met, and
 # no pin over its slew or capacitance limit. Every line must be there and
-# read as a number (INF for a slack).
+# read as a number (INF for a slack). A second argument raises the setup
+# target by that many ps (ECO_SETUP_RAISE), so that a block which meets
+# timing can still be given a round. It must be a number and not negative.
 met() {
-  awk '$1 ~ /^(setup_ss|hold_ss|hold_ff)$/ { n++; if ($2 == "INF" || ($2 ~ /^-?[0-9.]+$/ && $2 + 0 >= 0)) met++ }
+  awk -v raise="${2:-0}" '
+       BEGIN { if (raise !~ /^[0-9]+(\.[0-9]+)?$/) bad = 1 }
+       $1 == "setup_ss" { n++; if ($2 == "INF" || ($2 ~ /^-?[0-9.]+$/ && $2 + 0 >= raise + 0)) met++ }
+       $1 ~ /^(hold_ss|hold_ff)$/ { n++; if ($2 == "INF" || ($2 ~ /^-?[0-9.]+$/ && $2 + 0 >= 0)) met++ }
        $1 ~ /^(slew_over|capacitance_over)$/ { n++; if ($2 ~ /^[0-9]+$/ && $2 == 0) met++ }
-       END { exit !(n == 5 && met == 5) }' "$1"
+       END { exit !(!bad && n == 5 && met == 5) }' "$1"
 }
 
 # Check that a status file shows no port register for round 1 to move.
