@@ -141,6 +141,20 @@ if [ $self_test -eq 1 ]; then
     record FAIL "self-test sdc: the constraints less one output delay were not caught"
   fi
 
+  # Move one spare flop's clock pin off its tie cell onto scan_en.
+  spare_spoiled=$work/spoiled_spare
+  mkdir -p "$spare_spoiled"
+  ln -sf "$(cd "$views" && pwd)/aniso.func.sdc" "$spare_spoiled/aniso.func.sdc"
+  sed '0,/\.CLK(spare_c[0-9]*_tie_flop_net)/s//.CLK(scan_en)/' "$views/aniso.v" > "$spare_spoiled/aniso.v"
+  note "self-test: aniso.v with $(grep -c '\.CLK(scan_en)' "$spare_spoiled/aniso.v") spare flop clock moved onto scan_en"
+  run self_test_spare 'check_setup clean' \
+    env ACCEPT_VIEWS="$spare_spoiled" ACCEPT_MODE=func $sta_session scripts/accept_views_sdc.tcl
+  if [ $? -eq 1 ] && grep -q 'unclocked register' "$work/self_test_spare.log"; then
+    record PASS "self-test sdc: a spare flop whose clock is not tied fails"
+  else
+    record FAIL "self-test sdc: a spare flop whose clock is not tied was not caught"
+  fi
+
   # Drop the M7 obstruction from the abstract.
   awk '/^    LAYER M7 ;$/ && obs { getline; next } /^  OBS$/ { obs = 1 } { print }' \
     "$views/aniso.lef" > "$spoiled/aniso.lef"

@@ -122,11 +122,14 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the test of the ECO status checks (`tests/run_eco_status.sh`, which
-feeds them good and spoiled status files), `signoff run signoff/aniso.toml --only
-lock,design,bench,coverage,mutants`, the flow from synthesis through
-placement, `signoff run --early` on the placed database, and the floorplan and
-scan-target check (`scripts/flow_check.tcl`). It takes about 15 minutes from a
+It runs the tests of the ECO status checks and of the ECO round test's own
+checks (`tests/run_eco_status.sh` and `tests/run_eco_round.sh self-test`,
+which feed them good and spoiled inputs), `signoff run signoff/aniso.toml
+--only lock,design,bench,coverage,mutants`, the flow from synthesis through
+placement, `signoff run --early` on the placed database, the floorplan and
+scan-target check (`scripts/flow_check.tcl`), the spare report on the placed
+database (`scripts/spare_report.tcl`) and the test of the flow's filter for
+the spare flops' tied clock pins (`tests/spare_clocks.tcl`). It takes about 15 minutes from a
 clean checkout. Other targets:
 
 | Target | What it does |
@@ -217,15 +220,6 @@ signoff/aniso.toml` counts as signed off.
   the 4 to 6 ps by which the sign-off tool's closing notes (`signoff help
   closing`, "asap7, at 20,000 cells and more") report hold inside a flat
   top reading worse (`doc/integration.rst`).
-- The ECO round's router has stopped with DRT-1231 on pins that the round
-  did not touch (an SE pin twice in run eco-1, lane 1's `sum_q[6]` D in
-  route-7), after its rows around each change were taken off; each retry
-  runs the router's whole-block pin access and first pass again. Route-8
-  and release-1.0 needed no round, so the cause has not been found. The
-  sign-off tool's closing notes (`signoff help closing`, section "asap7,
-  at 20,000 cells and more") report the same stop and a remedy that has
-  not been tried here: destroy the wires of the nets it names as well and
-  run the router again.
 - The trunk nets `clknet_1_0_0_clk` and `clknet_1_1_0_clk_regs` read
   125.7 and 119.0 ps of slew at SS on route-7's extraction (247 ps on
   route-4's for the second, which feeds the register files' clock driver).
