@@ -1,8 +1,10 @@
 # Metal revision 1: FF hold margin of the scan inputs
-#
+
 # Each scan input gets a spare buffer in front of the first scan flop of its
-# chain, for the margin that the top owner reads at FF (accept/top_ff.log,
-# scan_ group).
+# chain. Release 1.1 left these inputs +5.95 ps of hold at FF in a flat top
+# and +4.64 ps on the Liberty model (accept/top_ff.log, scan_ group). On
+# the placed base, a spare BUFx2 with its wires took 18 to 36 ps at FF on
+# placement estimates, well above the 4 ps that +10 and +8 need.
 delay scan_in[0] BUFx2
 delay scan_in[1] BUFx2
 delay scan_in[2] BUFx2

@@ -306,3 +306,17 @@ isotropic at two lanes, 2.91 and 0.50 at three.
 place-2 is ``.ci/run`` in a clean checkout of 12923ab, after the functional
 scan inputs of chains 0 to 15 were budgeted on clk. Placement met setup at
 +0.7 ps and hold at +10.5 ps at SS, and the early sign-off run passed.
+   * - eco-2
+     - 96d852a with the ECO changes of 375a7c2
+     - one ECO round (setup target raised by 30 ps) on a copy of
+       release-1.1's routed block, by ``tests/run_eco_round.sh``: E2a
+       stopped with DRT-1231 in the router's third pass; E2b, with the
+       off-access-point nets routed again, routed clean at its first
+       attempt
+     - +35.53 (E2b, extracted)
+     - 0.0
+     - +10.01 FF, +24.12 SS (E2b, extracted)
+     - 0
+     - E2b: 0 after 10 passes (2,549 in the first)
+     - 216 cells changed (42 added, 174 resized), 586 nets routed again
+     - ``eco-2.rst``
