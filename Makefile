@@ -45,13 +45,14 @@ scan-sim-final: $(FLOW_BUILD)/8_metal_final.odb
 
 # whole sign-off: the command on the metal revision, the project's own scan
 # shift and four-state simulations, the floorplan check, the hand-off views
-# with their acceptance, the spare report and the picture. The command compares the committed
+# with their acceptance, the spare report, the pictures and the test of an
+# all-layer ECO round on a copy of the routed base. The command compares the committed
 # LEF and Liberty views with the ones just built ([[rebuilt]] in
 # signoff/aniso.toml), so it starts once the views are written; with make -j 2
 # it then runs beside their acceptance and the simulations. Give make -k, so
 # that a failed target leaves the rest made.
 signoff: signoff-full scan-sim-final xcheck flow-check views accept-views spare-report doc/images/aniso_routed.png \
-  doc/images/aniso_spares.png
+  doc/images/aniso_spares.png eco-round-test
 
 signoff-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/rtl
