@@ -391,7 +391,9 @@ first metal cut, the cells' own shapes and the pins are those of the base.
 Sign-off's ``frozen`` check compares each revision with the base and must
 pass.
 
-A revision is delivered as follows:
+Release 1.2, which is in preparation and not yet signed off, is the
+first metal revision (``eco/metal_1.txt``: a spare buffer in front of the
+first flop of each scan input). A revision is delivered as follows:
 
 .. list-table::
    :header-rows: 1
