@@ -111,12 +111,15 @@ proc spare_clock_tied {pin} {
   if {$inst eq "NULL"} {
     return 0
   }
-  set net [[$inst findITerm CLK] getNet]
+  return [tie_driven [[$inst findITerm CLK] getNet] TIELO*]
+}
+
+proc tie_driven {net {pattern TIE*}} {
   if {$net eq "NULL"} {
     return 0
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+    if {[$iterm isOutputSignal] && [string match $pattern [[[$iterm getInst] getMaster] getName]]} {
       return 1
     }
   }

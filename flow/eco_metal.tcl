@@ -12,18 +12,6 @@ load_corners $source_odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc tie_driven {net} {
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc spare_free {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
