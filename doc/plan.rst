@@ -622,8 +622,9 @@ Metal-only ECO
 A metal revision starts from the base's final database
 (``7_eco_final.odb``, after the ECO round and fill) and a committed change
 list (``eco/metal_1.txt``). ``make metal`` runs ``flow/eco_metal.tcl``.
-Each change names a load pin, or an input port, whose first register pin is
-then the load, and the spare buffers to put in front of it. The stage takes
+Each change names the spare buffers to put in front of a load: an
+instance pin, the first register pin that an input port reaches, or an
+input port's own buffer, so that the spare sits between the port and it. The stage takes
 the nearest free spare of each kind, moves its input from its tie net onto
 the net ahead of it, and drives the load from its output on a new net. No
 cell is added, removed, moved or resized, and the fill is never taken out.

@@ -22,3 +22,10 @@ delay scan_in[13] BUFx2
 delay scan_in[14] BUFx2
 delay scan_in[15] BUFx2
 delay scan_in[16] BUFx2
+
+# prb_credit, the one input of the prb_ group, read +9.86 ps flat and
+# +7.83 ps on the Liberty model at FF in run metal-1 (accept/top_ff.log),
+# short of +10 and +8, with +309 ps of setup at SS. It fans out to five
+# gates behind its port buffer, so the spare goes between the port and the
+# buffer.
+port prb_credit BUFx2

@@ -124,6 +124,7 @@ global_route -start_incremental
 
 # Read the change list: one change a line, kind first.
 #   delay PORT KIND...   spares in front of the register pin that PORT reaches
+#   port PORT KIND...    spares between the input PORT and its port buffer
 #   buffer PIN KIND...   spares in front of the instance pin PIN
 set touched {}
 set used {}
@@ -146,6 +147,22 @@ foreach line [split [read $file] \n] {
   switch -- $verb {
     delay {
       set load [port_endpoint $where]
+    }
+    port {
+      set bterm [$block findBTerm $where]
+      if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+        error "eco_metal: no input port $where"
+      }
+      set loads {}
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        error "eco_metal: $where drives [llength $loads] pins, expected its port buffer alone"
+      }
+      set load [lindex $loads 0]
     }
     buffer {
       if {![regexp {^(.*)/([^/]+)$} $where -> name pin] || [set inst [$block findInst $name]] eq "NULL"} {
