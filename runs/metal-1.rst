@@ -155,3 +155,57 @@ found the revision's own abstract equal to it:
 The LEF is byte for byte release 1.1's. The same comparison failed, as it
 should, on a LEF with one pin's rectangle moved (``views: the abstract of
 7_eco_final.odb differs from aniso.lef``, on release 1.1's database).
+
+Views and acceptance
+--------------------
+
+``scripts/accept_views.sh`` passed every check on the revision's views,
+and each self-test failed as it should, the new one among them (a netlist
+with one spare flop's clock moved from its tie onto ``scan_en``). The
+Liberty model at FF against the flat block (``accept/top_ff.log``), worst
+hold slack of each input group in ps:
+
+::
+
+   top: l1_    input  hold    273      30.80      30.16      -0.64        -2.16
+   top: prb_   input  hold      1       9.86       7.83      -2.03        -2.03
+   top: req_   input  hold    341      15.57      14.79      -0.78        -1.96
+   top: res_   input  hold      1      33.04      31.26      -1.78        -1.78
+   top: ret_   input  hold    336      16.01      15.42      -0.59        -2.07
+   top: ring_  input  hold     29      18.87      17.94      -0.93        -1.04
+   top: scan_  input  hold     17      25.17      24.64      -0.53        -0.90
+   top: every port within 8.0 ps of the flat block at FF
+
+The change took the ``scan_`` group from release 1.1's +5.95 ps flat and
++4.64 ps on the model to +25.17 and +24.64 ps. The one ``prb_`` input,
+``prb_credit``, reads +9.86 and +7.83 ps, short of the +10 and +8 that every
+group must reach (release 1.1: +14.30 and +11.20); the base, placed around
+the spare clusters, left it less hold delay than release 1.1 did. The
+change list now also puts a spare buffer between ``prb_credit`` and its
+port buffer (``port prb_credit BUFx2``), since the port fans out to five
+gates; its setup at SS is +309 ps. That revision has not been built.
+
+The shift simulation through all 17 chains of the revision passed, with
+the spare buffers in the scan inputs' paths.
+
+Sign-off
+--------
+
+The sign-off run on the revision (``make signoff-full`` with ``--record``)
+had passed lock, size, placement, structure, design, grid, bench, equiv,
+coverage, macros, crossings, frozen, rtl, lvs, parasitics, electrical,
+slack, corners, power and gatesim when the session ended; ``rebuilt``
+failed as expected, since the committed views are release 1.1's. Its other
+checks, among them drc, routing, ir, clocks and goals, had not finished,
+and the run gave no verdict. From its power report by instance (TT,
+``test=isotropic``): the 3,458 HB delay cells draw 0.733 mW (release 1.1:
+0.724 mW for 3,465), and the 1,197 spare cells 1.7 uW, all of it leakage.
+
+Still to do
+-----------
+
+- The revision with ``prb_credit`` added, its views and acceptance.
+- A whole sign-off run on it, the views committed for ``rebuilt``, the
+  record, and the release's clean-clone run with its ``--release`` run.
+- ``make eco-round-test`` on the base with spares (run eco-2 ran on release
+  1.1's block).

@@ -320,3 +320,17 @@ scan inputs of chains 0 to 15 were budgeted on clk. Placement met setup at
      - E2b: 0 after 10 passes (2,549 in the first)
      - 216 cells changed (42 added, 174 resized), 586 nets routed again
      - ``eco-2.rst``
+   * - metal-1
+     - 8e37eb7, restarted at placement at 7e942cf; later stages at 24b1868
+     - clean clone, empty build: the base with spare cells, no ECO round,
+       and its first metal revision (router clean at its first attempt,
+       ``frozen`` PASS); views and acceptance pass; the sign-off run had
+       not finished
+     - +7.99 (metal revision, flow's extraction)
+     - 0.0
+     - +9.66 FF, +30.40 SS (metal revision, flow's extraction)
+     - 0
+     - 0 router violations in the base and the revision
+     - 12,731 um2 of cells with 183.7 um2 of spares, 3,458 delay cells,
+       96,332 placed cells
+     - ``metal-1.rst``

@@ -47,8 +47,24 @@ Metal-only ECO section), and the cause and fix of the ECO round's DRT-1231
 stop (run eco-2). Sign-off now judges the metal revision
 (`8_metal_final`), with `[frozen]` on the base's final database. Run
 metal-1 (`runs/metal-1.rst`), a clean clone from an empty build, built the
-base and its metal revision; its sign-off run and the release's own
-clean-clone run and `--release` run have not been made yet.
+base and its metal revision, whose sign-off run had not finished when the
+session ended; the release's own clean-clone run and `--release` run have
+not been made yet. Release 1.2's targets against release 1.1, as far as
+run metal-1 measured them:
+
+| Target | Release 1.2 target | Release 1.1 (1789876) | Run metal-1 (base at 7e942cf, revision at 24b1868) |
+|---|---|---|---|
+| Spare clusters: every standard cell within 25 um, kinds, area | 1% to 2% of the base's cell area | none | 63 clusters, 1,197 cells, 183.7 um2 (1.46%), worst 23.12 um, 95th percentile 17.73 um (met) |
+| Metal revision: no cell added, removed, moved or resized | sign-off's `frozen` PASS | not applicable | PASS, 8 of 8, 336 nets rerouted (met) |
+| Router of the metal change | 0 violations at the first attempt | not applicable | 611, 375, 368, 0 (met) |
+| LEF | unchanged | | byte for byte release 1.1's (met) |
+| Hold at FF, each input port group | +10 ps flat, +8 ps on the model | `scan_` +5.95 and +4.64 | `scan_` +25.17 and +24.64; `prb_` +9.86 and +7.83 (missed; `prb_credit` added to the change list, not yet built) |
+| Placed cells, spares included | at most 97,000 | 95,143 | 96,332 (met) |
+| HB delay cells | at most 4,000 | 3,465 | 3,458 (met) |
+| Delay cells' own power | reported | 0.724 mW | 0.733 mW (sign-off's power by instance) |
+| Setup at SS and hold at FF, flow's extraction | not negative | +15.0 and +7.7 ps | +7.99 and +9.66 ps |
+| Shift simulation, all 17 chains | no wrong bit | pass | pass |
+| Views' acceptance with its self-tests | pass | pass | pass |
 
 Release 1.1 is commit 1789876, and the block is
 signed off at it: in run release-1.1 its `make signoff` ended SIGNOFF PASS
