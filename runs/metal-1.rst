@@ -192,12 +192,19 @@ Sign-off
 --------
 
 The sign-off run on the revision (``make signoff-full`` with ``--record``)
-had passed lock, size, placement, structure, design, grid, bench, equiv,
-coverage, macros, crossings, frozen, rtl, lvs, parasitics, electrical,
-slack, corners, power and gatesim when the session ended; ``rebuilt``
-failed as expected, since the committed views are release 1.1's. Its other
-checks, among them drc, routing, ir, clocks and goals, had not finished,
-and the run gave no verdict. From its power report by instance (TT,
+ended:
+
+::
+
+   PASS  frozen       8 of 8 items passed, 443 s
+   PASS  drc          3 of 3 items passed, 1346 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: ... cell_area_um2=12731 ... power_mw=93.491 period_ns=1.176 setup_slack_ns=0.007991 hold_slack_ns=0.009664 ...
+   SIGNOFF FAIL aniso (not signed off): 29 passed; failed: rebuilt; not applicable: antenna, levels, faults, record
+
+``rebuilt`` fails as expected, since the committed views are release
+1.1's; every other check passed, the goals among them (power 93.49 mW
+against at most 93.7). From its power report by instance (TT,
 ``test=isotropic``): the 3,458 HB delay cells draw 0.733 mW (release 1.1:
 0.724 mW for 3,465), and the 1,197 spare cells 1.7 uW, all of it leakage.
 

@@ -324,8 +324,8 @@ scan inputs of chains 0 to 15 were budgeted on clk. Placement met setup at
      - 8e37eb7, restarted at placement at 7e942cf; later stages at 24b1868
      - clean clone, empty build: the base with spare cells, no ECO round,
        and its first metal revision (router clean at its first attempt,
-       ``frozen`` PASS); views and acceptance pass; the sign-off run had
-       not finished
+       ``frozen`` PASS); views and acceptance pass; sign-off FAIL on
+       ``rebuilt`` alone (29 passed, power 93.49 mW)
      - +7.99 (metal revision, flow's extraction)
      - 0.0
      - +9.66 FF, +30.40 SS (metal revision, flow's extraction)

@@ -47,9 +47,10 @@ Metal-only ECO section), and the cause and fix of the ECO round's DRT-1231
 stop (run eco-2). Sign-off now judges the metal revision
 (`8_metal_final`), with `[frozen]` on the base's final database. Run
 metal-1 (`runs/metal-1.rst`), a clean clone from an empty build, built the
-base and its metal revision, whose sign-off run had not finished when the
-session ended; the release's own clean-clone run and `--release` run have
-not been made yet. Release 1.2's targets against release 1.1, as far as
+base and its metal revision, whose sign-off run ended SIGNOFF FAIL on
+`rebuilt` alone (29 passed, `frozen` and the goals among them, power
+93.49 mW), since the committed views are release 1.1's; the release's own
+clean-clone run and `--release` run have not been made yet. Release 1.2's targets against release 1.1, as far as
 run metal-1 measured them:
 
 | Target | Release 1.2 target | Release 1.1 (1789876) | Run metal-1 (base at 7e942cf, revision at 24b1868) |
@@ -62,7 +63,8 @@ run metal-1 measured them:
 | Placed cells, spares included | at most 97,000 | 95,143 | 96,332 (met) |
 | HB delay cells | at most 4,000 | 3,465 | 3,458 (met) |
 | Delay cells' own power | reported | 0.724 mW | 0.733 mW (sign-off's power by instance) |
-| Setup at SS and hold at FF, flow's extraction | not negative | +15.0 and +7.7 ps | +7.99 and +9.66 ps |
+| Setup at SS and hold, sign-off | not negative | +15.0 and +6.1 ps | +7.99 and +9.66 ps |
+| Power at TT, isotropic | at most 93.7 mW | 93.44 mW | 93.49 mW (met) |
 | Shift simulation, all 17 chains | no wrong bit | pass | pass |
 | Views' acceptance with its self-tests | pass | pass | pass |
 
@@ -225,9 +227,12 @@ signoff/aniso.toml` counts as signed off.
 ## Open items
 
 - Release 1.2 is not signed off. Run metal-1 built the base with its spare
-  cells and the metal revision (`runs/metal-1.rst`); the sign-off run on
-  the revision, the views' commit for `rebuilt`, the record, the
-  clean-clone release run and its `--release` run are still to be made.
+  cells and the metal revision (`runs/metal-1.rst`), and its sign-off run
+  failed on `rebuilt` alone. The `prb_` input group reads +9.86 ps flat and
+  +7.83 ps on the model at FF there, short of +10 and +8; the change list
+  now adds a spare buffer at `prb_credit`, not yet built. The views'
+  commit for `rebuilt`, the record, the clean-clone release run and its
+  `--release` run are still to be made.
   `make eco-round-test` has run on release 1.1's routed block (run eco-2),
   not yet on the base with spares.
 - The detailed router's own check reads 452 violations (mostly end-of-line
