@@ -194,12 +194,34 @@ if [ "${1:-}" = self-test ]; then
   exit 0
 fi
 
+# The round's inputs: the routed base, the ECO stage's scripts (those that
+# key the flow's own ECO stage), this script, the raise and the threads. A
+# work folder whose round passed keeps their key in .eco_round_key; with the
+# same key the round is not run again, only checked again, as a flow stage
+# is redone only when the content of its inputs changes.
+round_key() {
+  { sha256sum "$base" flow/common.tcl constraints/aniso.func.sdc constraints/aniso.shift.sdc \
+      flow/eco.sh flow/eco_status.sh flow/eco.tcl flow/access.tcl flow/eco_check.tcl \
+      flow/corners.tcl flow/finish.tcl flow/run_stage.sh tests/run_eco_round.sh | awk '{ print $1 }'
+    echo "raise=$raise threads=$threads"
+  } | sha256sum | awk '{ print $1 }'
+}
+
 # ECO_ROUND_CHECK_ONLY=1 checks a finished work folder without running the round.
 if [ "${ECO_ROUND_CHECK_ONLY:-0}" != 1 ]; then
   if [ ! -f "$base" ]; then
     echo "eco round: FAIL: no routed base $base"
     exit 1
   fi
+  if ! key=$(round_key) || [ ${#key} -ne 64 ]; then
+    echo "eco round: FAIL: the key of the round's inputs could not be computed"
+    exit 1
+  fi
+fi
+if [ "${ECO_ROUND_CHECK_ONLY:-0}" != 1 ] && [ -f "$work/.eco_round_key" ] \
+    && [ "$(cat "$work/.eco_round_key")" = "$key" ]; then
+  echo "eco round: inputs unchanged since the round that passed in $work (key $key); not run again"
+elif [ "${ECO_ROUND_CHECK_ONLY:-0}" != 1 ]; then
   if [ -e "$work" ] && [ ! -f "$work/.eco_round" ]; then
     echo "eco round: FAIL: $work exists and is not a work folder of this test"
     exit 1
@@ -223,5 +245,8 @@ failures=$?
 if [ "${status:-0}" -ne 0 ] || [ "$failures" -ne 0 ]; then
   echo "eco round: FAIL"
   exit 1
+fi
+if [ -n "${key:-}" ]; then
+  echo "$key" > "$work/.eco_round_key"
 fi
 echo "eco round: PASS"

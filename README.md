@@ -197,6 +197,10 @@ at 15.6 GB), and the views, their acceptance and the sign-off run 52
 minutes more: 3 h 58 min in all (release-1.0: 2 h 37 min and 3 h 32 min).
 `make signoff-release` takes about 41 minutes (release-1.1, beside a whole
 sign-off run).
+`make eco-round-test`, which `make signoff` runs, copies the routed base
+into `build/eco_round` and runs one all-layer ECO round on it (about an
+hour); once a round has passed there, it is checked again but not run again
+until the base, the ECO stage's scripts or the test change.
 An ECO round, when the routed block needs one, adds about an hour.
 
 ## Tools
