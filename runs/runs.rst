@@ -334,3 +334,18 @@ scan inputs of chains 0 to 15 were budgeted on clk. Placement met setup at
      - 12,731 um2 of cells with 183.7 um2 of spares, 3,458 delay cells,
        96,332 placed cells
      - ``metal-1.rst``
+   * - metal-2
+     - 5ef6d90, on metal-1's base
+     - the metal revision with ``prb_credit`` added to the change list
+       (18 changes, 18 spares, 48 nets changed, 83 nets routed); router
+       clean at its first attempt (619, 376, 368, 1, 1, 0 violations);
+       views' acceptance stopped by the workplace's stop before its FF
+       timing, and its build was lost with the machine, so the ``prb_``
+       figures were not read
+     - +7.99 (flow's extraction)
+     - 0.0
+     - +9.66 FF, +31.68 SS (flow's extraction)
+     - 0
+     - 0 router violations
+     - as metal-1
+     - this table
