@@ -5,16 +5,16 @@ aniso,bench_quads_per_cycle,1
 aniso,bench_result_latency_max,826
 aniso,bench_result_latency_mean,241.7
 aniso,bench_skew_probes_per_cycle,4
-aniso,cell_area_um2,12548.1
+aniso,cell_area_um2,12731.3
 aniso,core_area_um2,26951.8
 aniso,die_area_um2,28419.6
 aniso,excepted_endpoints,108
 aniso,exceptions,14
-aniso,hold_slack_ns,0.006107
+aniso,hold_slack_ns,0.009664
 aniso,max_delays_ns,11.176
 aniso,period_ns,1.176
-aniso,power_mw,93.4419
-aniso,setup_slack_ns,0.015019
+aniso,power_mw,93.4913
+aniso,setup_slack_ns,0.007994
 aniso,synth_cells,85568
 aniso,timed_endpoints,45210
-aniso,wire_length_um,640152
+aniso,wire_length_um,642848
