@@ -8,35 +8,39 @@ holds one instance. This guide tells you, as the owner of the GPU top level,
 how to place, supply, clock, reset and time the block from its hand-off
 views. What is seen at the ports is specified in the interface document.
 
-This guide is for release 1.1, commit 1789876. Its figures come from run
-release-1.1 (``runs/release-1.1.rst``), the clean-clone build of the
-release's flow files from an empty build: its sign-off output, its final
-database ``7_eco_final.odb``, and the views and acceptance results that
-``make signoff`` wrote from that database, where this guide names them:
-the views, the power and IR figures, the clock arrivals and reference
-pins, the hold margins at the inputs and the acceptance table. Figures that
-the guide gives without a run name (the pins, the grid, the resets, the
-ring and scan details) are those of run route-8 (``runs/route-8.rst``),
-which release 1.0 (commit e2ff31a, run release-1.0) repeated exactly;
-release 1.1 changed none of them, since its outline, pins, grid, RTL and
+This guide is for release 1.2, commit 1824430, the first metal revision
+of a base with spare cells (see Metal revisions). Its figures come from run
+release-1.2 (``runs/release-1.2.rst``), the clean-clone build of the
+release's flow files from an empty build: its sign-off output, its
+released database ``8_metal_final.odb``, and the views and acceptance
+results that ``make signoff`` wrote from that database, where this guide
+names them: the views, the power and IR figures, the clock arrivals and
+reference pins, the ring and pass-through slacks, the hold margins at the
+inputs and the acceptance table. Figures that the guide gives without a
+run name (the pins, the grid, the resets, the ring and scan details) are
+those of run route-8 (``runs/route-8.rst``), which release 1.0 (commit
+e2ff31a, run release-1.0) repeated exactly; releases 1.1 (commit 1789876)
+and 1.2 changed none of them, since their outline, pins, grid, RTL and
 constraints are release 1.0's.
 
 Views
 -----
 
 ``make views`` writes the views into ``build/flow/views/`` from
-``build/flow/7_eco_final.odb``, each corner and each mode in an OpenROAD
-session of its own. ``make eco`` writes the GDS and the DEF beside the
-database. ``make accept-views`` uses the views as you would, in fresh
+``build/flow/8_metal_final.odb``, each corner and each mode in an OpenROAD
+session of its own; the LEF's abstract comes from the base,
+``build/flow/7_eco_final.odb``, and the netlist step fails if the
+revision's own abstract differs from it. ``make metal`` writes the GDS and
+the DEF beside the database. ``make accept-views`` uses the views as you would, in fresh
 sessions that never open the database, and prints PASS or FAIL for each
 check.
 
-The LEF and the two Liberty files of release 1.1 are also committed, in
-``views/``: take those. The LEF is release 1.0's, byte for byte; the
-Liberty files are new, since the layout inside changed. Each says in its header that ``make views``
+The LEF and the two Liberty files of release 1.2 are also committed, in
+``views/``: take those. The LEF is release 1.0's and 1.1's, byte for byte;
+the Liberty files are new, since the layout inside changed. Each says in its header that ``make views``
 generated it. Sign-off's ``rebuilt`` check compares them with the files
 that each build writes, and fails when the LEF differs or a Liberty figure
-differs by more than 1% or 0.5 ps; ``runs/release-1.1.rst`` gives the
+differs by more than 1% or 0.5 ps; ``runs/release-1.2.rst`` gives the
 builds that were compared. The GDS, DEF, netlist, SPEF and SDC files are
 not committed: build them with ``make eco`` and ``make views``.
 
@@ -47,9 +51,9 @@ not committed: build them with ``make eco`` and ``make views``.
    * - File
      - Make target
      - Corner
-     - How it was checked (release-1.1)
-   * - ``7_eco_final.gds``, ``7_eco_final.def``
-     - ``make eco``
+     - How it was checked (release-1.2)
+   * - ``8_metal_final.gds``, ``8_metal_final.def``
+     - ``make metal``
      - none
      - DRC and LVS of the sign-off run (PASS). The DEF is the reference of
        the LEF check.
@@ -142,17 +146,18 @@ through V9 vias to your Pad-layer straps, along as much of their length as
 your pitch allows. M9 is obstructed between the pins, so your own M9 straps
 must stop at the outline.
 
-The sign-off run of release-1.1 measured the block's static IR drop with
+The sign-off run of release-1.2 measured the block's static IR drop with
 the M9 pin straps as ideal sources, on the isotropic workload with the
-pass-through busy, at TT (0.70 V): 2.02% (14.1 mV) on VDD and 1.51%
-(10.6 mV) on VSS (release 1.0: 2.08% and 1.51%). The limit is 3% per rail
+pass-through busy, at TT (0.70 V): 2.01% (14.1 mV) on VDD and 1.51%
+(10.6 mV) on VSS (release 1.1: 2.02% and 1.51%). The limit is 3% per rail
 for the block and the top together, since the drops add, so your grid may
-drop at most 0.98% (6.9 mV) on VDD and 1.49% (10.4 mV) on VSS from the
+drop at most 0.99% (6.9 mV) on VDD and 1.49% (10.4 mV) on VSS from the
 bumps to the block's M9 pins. The IR figures use the
 specification's 1.8 mW for each register file and are estimates.
 
-The block draws 93.4 mW at TT on the isotropic workload (sign-off power
-check of release-1.1; release 1.0: 93.7 mW). The register files' share rests on their typical view, so
+The block draws 93.5 mW at TT on the isotropic workload (sign-off power
+check of release-1.2; release 1.1: 93.4 mW). The 1,197 spare cells draw
+1.7 uW of it, all leakage. The register files' share rests on their typical view, so
 this figure is an estimate.
 
 Clocks and port budgets
@@ -186,19 +191,19 @@ front of it. It is written in the header of each Liberty file.
      - SS
      - FF
    * - ``clk``, mean register arrival behind the pin
-     - 276.6 ps
-     - 169.7 ps
+     - 275.0 ps
+     - 168.1 ps
    * - ``ring_clk``, mean register arrival behind the pin
-     - 106.9 ps
-     - 70.6 ps
+     - 105.9 ps
+     - 69.8 ps
    * - ``clk``, earliest and latest register arrival behind the pin
        (``min_clock_tree_path``, ``max_clock_tree_path``, rising edge)
-     - 234.8 to 378.8 ps
-     - 138.7 to 231.2 ps
+     - 231.6 to 380.5 ps
+     - 136.5 to 232.0 ps
    * - ``clk``, mean arrival with the specification's driver (BUFx2) on the
        pin, as sign-off measures it
-     - 328.7 ps
-     - 183.2 ps
+     - 325.0 ps
+     - 181.4 ps
 
 The port budgets of the interface document (530 ps for requests and
 results, 470 ps for probes and returns, 640 ps for the pass-through, 40% of
@@ -227,9 +232,9 @@ acceptance below applies exactly these delays.
 
 The SDC views carry the same rule in their own terms: each port delay refers
 to one register whose clock arrival is nearest the mean at SS and FF
-(``-reference_pin``), ``u_front.u_queue.head_footprint[1]`` for ``clk`` and
-``u_ring.u_node.held_bias[9]`` for ``ring_clk`` in the functional mode of
-release 1.1.
+(``-reference_pin``), ``u_accum.u_collect.u_tag_hold.g_entry[0].data_q[9]``
+for ``clk`` and ``u_ring.u_node.held_enable[0]`` for ``ring_clk`` in the
+functional mode of release 1.2.
 
 The two clocks are asynchronous inside the block, and every crossing passes
 a two-flop synchronizer or a toggle-qualified held value. The SDC bounds the
@@ -286,11 +291,11 @@ reaches the controller 48 x 3 = 144 cycles (14.4 us) after the request
 leaves it. The register map is in the interface document.
 
 The ring ports have 40% of the 10 ns period outside the block. Inside, the
-block uses little of the rest: at SS the worst setup slack is 5.79 ns on
-``ring_in_*`` and 5.68 ns on ``ring_out_*`` (flat timing
-of the acceptance), so a block-to-block hop on the ring has several
-nanoseconds for the wire and your ``ring_clk`` skew. Hold at the ring inputs
-has 18.6 ps at FF, which your ``ring_clk`` skew between neighbouring blocks
+block uses little of the rest: at SS the worst setup slack is 5.72 ns on
+``ring_in_*`` and 5.65 ns on ``ring_out_*`` (flat timing of the
+acceptance, run release-1.2), so a block-to-block hop on the ring has
+several nanoseconds for the wire and your ``ring_clk`` skew. Hold at the
+ring inputs has 18.9 ps at FF, which your ``ring_clk`` skew between neighbouring blocks
 must not exceed less the wire delay between them.
 
 ``make ring-chain`` simulates two chained blocks; it is not part of
@@ -326,11 +331,13 @@ every clock gate open.
 
 In the shift mode both clocks run at 10 ns (100 MHz) with ``scan_en`` at 1,
 so loading the longest chain takes 649 shifts, 6.49 us. The shift
-simulation of release-1.1 shifted a pattern through all 17 chains of the
-final database with no wrong bit, in the chain order that the tree stage
-wrote (``reports/scan_chains_tree.txt``): release 1.1 orders the chains on
-the clock tree's leaves, so the flops' order within a chain differs from
-release 1.0's, while the chains, their ports, clocks and lengths stay.
+simulation of release-1.2 shifted a pattern through all 17 chains of the
+metal revision with no wrong bit, in the chain order that the tree stage
+wrote (``reports/scan_chains_tree.txt``), with the spare buffers that the
+metal change put in front of each chain's first flop. Since release 1.1
+the chains are ordered on the clock tree's leaves, so the flops' order
+within a chain differs from release 1.0's, while the chains, their ports,
+clocks and lengths stay.
 
 The shift-mode SDC holds ``scan_en`` at 1 with ``set_case_analysis``.
 OpenSTA then takes every clock gate's clock arc as constant and times no
@@ -353,9 +360,10 @@ the macro row. Between the two registers the bus runs east along M6: in the
 final layout the 1,428 nets that connect to the entry and exit registers
 have 19.9 mm of their 43.2 mm of wire on M6, and their 283 M6 runs longer
 than 20 um lie between y = 10.6 and 55.9 um (median 33.7 um), over the
-macro row (about 16 to 50 um). The
+macro row (about 16 to 50 um); these wire figures are route-8's. The
 budget is 640 ps outside the block on each side. At SS the block leaves
-44.7 ps of setup slack on ``l1_in_*`` and 338.0 ps on ``l1_out_*``.
+78.2 ps of setup slack on ``l1_in_*`` and 324.0 ps on ``l1_out_*`` (flat
+timing of the acceptance, run release-1.2).
 
 Timing model
 ------------
@@ -391,9 +399,13 @@ first metal cut, the cells' own shapes and the pins are those of the base.
 Sign-off's ``frozen`` check compares each revision with the base and must
 pass.
 
-Release 1.2, which is in preparation and not yet signed off, is the
-first metal revision (``eco/metal_1.txt``: a spare buffer in front of the
-first flop of each scan input). A revision is delivered as follows:
+Release 1.2 is the first metal revision (``eco/metal_1.txt``: a spare
+buffer in front of the first flop of each scan input, and one between
+``prb_credit`` and its port buffer; 18 spares used, 48 nets changed).
+Against its base, sign-off's ``frozen`` check found no cell added,
+removed, resized or moved, the ports, logic, base layers, placement, clock
+tree, pins, pin order and outline unchanged, and 363 nets rerouted (run
+release-1.2). A revision is delivered as follows:
 
 .. list-table::
    :header-rows: 1
@@ -434,7 +446,7 @@ and FF, and no layout. These figures rest on it and are estimates:
   Liberty files runs through a register file or from a register clocked on
   a net that a register file's clock pin loads (written in each file's
   header);
-- the static IR drop (2.02% and 1.51%) and the power (93.4 mW);
+- the static IR drop (2.01% and 1.51%) and the power (93.5 mW);
 - DRC and LVS take the register files as their LEF pins.
 
 Acceptance
@@ -462,24 +474,31 @@ Tolerance. The model and the flat block differ only where a port meets its
 environment. The top's driver sees a lumped pin capacitance and the flat
 block's driver the RC network of the port's wire, so each driver is a little
 slower in the top. On the clock pin this moves every register's clock by
-the same amount: all input setup slacks rise and hold slacks fall by about
-2.8 ps at SS and 2.4 ps at FF, as the common shift of the groups shows. On
-a data pin it moves that port's data by up to 2.4 ps further. The output
+the same amount, so that input setup slacks rise and input hold slacks
+fall together; on a data pin it moves that port's data as well. In release
+1.2's acceptance the input groups' setup slacks rise by 1.7 to 4.0 ps at
+SS and 0.8 to 3.0 ps at FF, and their hold slacks at FF fall by 0.5 to
+2.0 ps (release 1.1: about 2.8 ps at SS and 2.4 ps at FF in common, up to
+2.4 ps more on a data pin). The output
 arcs' load tables add under 0.5 ps at 5 fF. The tolerance of 8 ps at both
 corners was set from the larger shifts of an earlier layout (3.8 ps on the
-clock pin and 3.5 ps on a data pin at SS) and still covers these. The
-model is optimistic by up to 4.6 ps for setup at the block's inputs and
-up to 5.2 ps for hold at its outputs (both at SS), so keep 8 ps of margin
-on those paths.
+clock pin and 3.5 ps on a data pin at SS) and still covers these. In
+release 1.2's acceptance the model is optimistic by up to 3.95 ps for
+setup at the block's inputs (``prb_credit``) and up to 4.49 ps for hold at
+its outputs (``scan_out``), both at SS (release 1.1: 4.6 and 5.2 ps), so
+keep 8 ps of margin on those paths.
 
 Hold at the inputs at FF. Release 1.0 left the ``ret_*`` inputs no
 margin: with the specification's driver and a minimum input delay of 0, its
 flat block read +0.44 ps there and its model -0.86 ps, and sign-off read
 +0.19 ps on ``ret_data[40]`` to lane 0's ``a0_data_q[40]``. The flow of
 release 1.1 repairs the paths from the input ports to 20 ps at global route
-(see the plan's Hold section). Release 1.1's views give the top these
-margins at FF, the worst port of each group, in ps (the views' acceptance
-in run release-1.1, in the same terms as the table below):
+(see the plan's Hold section), which left the ``scan_`` inputs the least,
++5.95 ps flat and +4.64 ps on the model; release 1.2's metal change put a
+spare buffer in front of each scan input's first flop and one at
+``prb_credit``. Release 1.2's views give the top these margins at FF, the
+worst port of each group, in ps (the views' acceptance in run release-1.2,
+in the same terms as the table below):
 
 .. list-table::
    :header-rows: 1
@@ -487,48 +506,48 @@ in run release-1.1, in the same terms as the table below):
    * - Group
      - Flat block
      - Liberty model
-     - Release 1.0, flat / model
+     - Release 1.1, flat / model
    * - ``ret_``
-     - 15.82
-     - 14.38
-     - 0.44 / -0.86
+     - 16.01
+     - 15.42
+     - 15.82 / 14.38
    * - ``req_``
-     - 17.28
-     - 15.66
-     - 9.86 / 7.12
+     - 15.57
+     - 14.79
+     - 17.28 / 15.66
    * - ``prb_``
-     - 14.30
-     - 11.20
-     - 12.51 / 9.67
+     - 25.73
+     - 23.72
+     - 14.30 / 11.20
    * - ``res_``
-     - 34.91
-     - 32.12
-     - 30.17 / 27.57
+     - 33.04
+     - 31.26
+     - 34.91 / 32.12
    * - ``l1_``
-     - 25.43
-     - 23.97
-     - 30.65 / 29.29
+     - 30.52
+     - 29.88
+     - 25.43 / 23.97
    * - ``ring_``
-     - 19.34
-     - 18.10
-     - 18.59 / 16.96
+     - 18.87
+     - 17.94
+     - 19.34 / 18.10
    * - ``scan_``
-     - 5.95
-     - 4.64
-     - 10.84 / 9.61
+     - 25.17
+     - 24.64
+     - 5.95 / 4.64
 
 This is the margin that your own early arrivals and any lateness of your
 clock at the block's pin may take, on top of the budgets above. The
-``scan_`` inputs have the least. The sign-off tool's closing notes
+``req_`` inputs have the least. The sign-off tool's closing notes
 (``signoff help closing``, section "asap7, at 20,000 cells and more")
-report hold inside a flat top 4 to 6 ps worse than in the block alone, so
-time the scan inputs flat at the top, or give ``scan_in`` a few ps of delay
-of your own.
+report hold inside a flat top 4 to 6 ps worse than in the block alone;
+every group keeps more than that.
 
-The acceptance of release 1.1's views (run release-1.1) passed every
+The acceptance of release 1.2's views (run release-1.2) passed every
 check, and each self-test failed as it should: the SS model less the setup
 arc of ``l1_in_valid`` (missing arc), the functional SDC less the output
-delays of ``req_ready``, and the LEF less its M7 obstruction. The worst
+delays of ``req_ready``, a netlist with one spare flop's clock moved from
+its tie onto ``scan_en``, and the LEF less its M7 obstruction. The worst
 slack of each port group, in ps, with the largest difference of a single
 port (model less flat), as ``accept/top_ss.log`` and ``accept/top_ff.log``
 of that run list them:
@@ -549,233 +568,233 @@ of that run list them:
      - input
      - setup
      - 341
-     - 31.36
-     - 34.30
-     - 294.13
-     - 296.65
-     - +2.96 / +2.53
+     - 44.26
+     - 46.68
+     - 305.04
+     - 306.85
+     - +2.44 / +1.82
    * - ``req_``
      - input
      - hold
      - 341
-     - 49.10
-     - 48.98
-     - 17.28
-     - 15.66
-     - -2.04 / -2.98
-   * - ``req_``
-     - output
-     - setup
-     - 1
-     - 338.28
-     - 336.14
-     - 467.57
-     - 464.88
-     - -2.14 / -2.69
-   * - ``req_``
-     - output
-     - hold
-     - 1
-     - 141.01
-     - 145.80
-     - 71.08
-     - 74.62
-     - +4.79 / +3.54
-   * - ``res_``
-     - input
-     - setup
-     - 1
-     - 188.40
-     - 191.34
-     - 380.13
-     - 382.65
-     - +2.94 / +2.52
-   * - ``res_``
-     - input
-     - hold
-     - 1
-     - 82.15
-     - 80.85
-     - 34.91
-     - 32.12
-     - -1.30 / -2.79
-   * - ``res_``
-     - output
-     - setup
-     - 269
-     - 395.29
-     - 395.23
-     - 505.53
-     - 504.33
-     - -2.24 / -2.81
-   * - ``res_``
-     - output
-     - hold
-     - 269
-     - 83.39
-     - 86.68
-     - 37.90
-     - 40.43
-     - +4.98 / +3.69
-   * - ``prb_``
-     - input
-     - setup
-     - 1
-     - 307.67
-     - 312.56
-     - 479.19
-     - 483.10
-     - +4.89 / +3.91
-   * - ``prb_``
-     - input
-     - hold
-     - 1
-     - 32.21
-     - 29.58
-     - 14.30
-     - 11.20
-     - -2.63 / -3.10
-   * - ``prb_``
-     - output
-     - setup
-     - 356
-     - 307.31
-     - 307.10
-     - 493.22
-     - 491.75
-     - -2.31 / -2.84
-   * - ``prb_``
-     - output
-     - hold
-     - 356
-     - 115.85
-     - 119.03
-     - 53.43
-     - 55.84
-     - +5.10 / +3.77
-   * - ``ret_``
-     - input
-     - setup
-     - 336
-     - 250.85
-     - 253.80
-     - 446.21
-     - 448.74
-     - +2.95 / +3.88
-   * - ``ret_``
-     - input
-     - hold
-     - 336
+     - 49.97
      - 50.38
-     - 50.69
-     - 15.82
-     - 14.38
-     - -2.69 / -3.11
+     - 15.57
+     - 14.79
+     - +1.28 / -1.96
+   * - ``req_``
+     - output
+     - setup
+     - 1
+     - 335.26
+     - 334.09
+     - 463.94
+     - 462.21
+     - -1.17 / -1.73
+   * - ``req_``
+     - output
+     - hold
+     - 1
+     - 142.13
+     - 146.04
+     - 73.34
+     - 76.00
+     - +3.91 / +2.66
+   * - ``res_``
+     - input
+     - setup
+     - 1
+     - 183.94
+     - 186.34
+     - 377.89
+     - 379.69
+     - +2.40 / +1.80
+   * - ``res_``
+     - input
+     - hold
+     - 1
+     - 86.32
+     - 85.85
+     - 33.04
+     - 31.26
+     - -0.47 / -1.78
+   * - ``res_``
+     - output
+     - setup
+     - 269
+     - 393.93
+     - 394.81
+     - 501.29
+     - 501.53
+     - +1.38 / -1.82
+   * - ``res_``
+     - output
+     - hold
+     - 269
+     - 81.67
+     - 84.42
+     - 37.73
+     - 39.55
+     - +4.14 / +2.82
+   * - ``prb_``
+     - input
+     - setup
+     - 1
+     - 274.72
+     - 278.67
+     - 462.51
+     - 465.48
+     - +3.95 / +2.97
+   * - ``prb_``
+     - input
+     - hold
+     - 1
+     - 59.43
+     - 57.88
+     - 25.73
+     - 23.72
+     - -1.55 / -2.01
+   * - ``prb_``
+     - output
+     - setup
+     - 356
+     - 310.96
+     - 311.78
+     - 488.67
+     - 488.36
+     - +1.36 / -1.71
+   * - ``prb_``
+     - output
+     - hold
+     - 356
+     - 114.20
+     - 116.71
+     - 52.94
+     - 54.53
+     - +4.04 / +2.75
+   * - ``ret_``
+     - input
+     - setup
+     - 336
+     - 260.12
+     - 262.53
+     - 455.95
+     - 457.76
+     - +2.42 / +2.96
+   * - ``ret_``
+     - input
+     - hold
+     - 336
+     - 54.59
+     - 55.59
+     - 16.01
+     - 15.42
+     - -1.66 / -2.07
    * - ``l1_``
      - input
      - setup
      - 273
-     - 68.77
-     - 70.93
-     - 292.24
-     - 293.51
-     - +2.94 / +2.51
+     - 78.15
+     - 79.93
+     - 298.81
+     - 299.61
+     - +2.40 / +1.80
    * - ``l1_``
      - input
      - hold
      - 273
-     - 82.60
-     - 82.18
-     - 25.43
-     - 23.97
-     - -2.37 / -3.18
+     - 93.81
+     - 94.03
+     - 30.52
+     - 29.88
+     - +1.68 / -2.16
    * - ``l1_``
      - output
      - setup
      - 273
-     - 365.32
-     - 362.74
-     - 428.61
-     - 425.54
-     - -2.58 / -3.07
+     - 323.95
+     - 322.41
+     - 411.43
+     - 409.41
+     - -1.54 / -2.02
    * - ``l1_``
      - output
      - hold
      - 273
-     - 64.45
-     - 67.70
-     - 28.43
-     - 30.94
-     - +5.25 / +3.98
+     - 70.61
+     - 73.32
+     - 34.64
+     - 36.42
+     - +4.32 / +3.06
    * - ``ring_``
      - input
      - setup
      - 29
-     - 5720.57
-     - 5722.45
-     - 5842.09
-     - 5844.00
-     - +1.89 / +1.94
+     - 5721.25
+     - 5722.96
+     - 5842.44
+     - 5844.09
+     - +1.73 / +1.67
    * - ``ring_``
      - input
      - hold
      - 29
-     - 53.42
-     - 53.22
-     - 19.34
-     - 18.10
-     - +0.25 / -1.34
+     - 52.88
+     - 52.88
+     - 18.87
+     - 17.94
+     - +0.44 / -1.04
    * - ``ring_``
      - output
      - setup
      - 28
-     - 5646.99
-     - 5646.84
-     - 5806.24
-     - 5805.10
-     - -0.20 / -1.27
+     - 5648.90
+     - 5648.95
+     - 5807.77
+     - 5806.92
+     - +0.23 / -0.97
    * - ``ring_``
      - output
      - hold
      - 28
-     - 153.95
-     - 156.12
-     - 76.42
-     - 78.25
-     - +2.32 / +1.99
+     - 147.51
+     - 149.61
+     - 73.40
+     - 75.08
+     - +2.15 / +1.72
    * - ``scan_``
      - input
      - setup
      - 17
-     - 393.27
-     - 396.22
-     - 525.80
-     - 528.32
-     - +2.95 / +2.53
+     - 353.80
+     - 356.21
+     - 508.03
+     - 509.84
+     - +2.42 / +1.82
    * - ``scan_``
      - input
      - hold
      - 17
-     - 46.89
-     - 47.24
-     - 5.95
-     - 4.64
-     - -0.45 / -1.59
+     - 80.48
+     - 81.02
+     - 25.17
+     - 24.64
+     - +0.73 / -0.90
    * - ``scan_``
      - output
      - setup
      - 17
-     - 463.98
-     - 461.46
-     - 562.56
-     - 559.49
-     - -2.69 / -3.07
+     - 465.03
+     - 463.54
+     - 558.62
+     - 557.99
+     - -1.66 / -2.03
    * - ``scan_``
      - output
      - hold
      - 17
-     - 84.69
-     - 88.08
-     - 37.76
-     - 40.35
-     - +5.41 / +4.00
+     - 92.98
+     - 95.78
+     - 45.32
+     - 47.20
+     - +4.49 / +3.09

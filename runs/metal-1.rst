@@ -216,3 +216,5 @@ Still to do
   record, and the release's clean-clone run with its ``--release`` run.
 - ``make eco-round-test`` on the base with spares (run eco-2 ran on release
   1.1's block).
+
+Run release-1.2 (``release-1.2.rst``) made all three.

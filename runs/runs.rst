@@ -298,14 +298,6 @@ are at SS (0.63 V, 100 C) with the ``func`` constraints at 1.176 ns.
      - 3,213 delay cells (256 um2)
      - ``power-1.rst``
 
-lanes-1 is ``make lanes`` (``tb/run_lanes.sh``), which builds the bench
-against copies of the top with ``PROBE_LANES`` set to 2 and 3. Both runs
-passed: 2.00 probes per cycle in the collision stream and 0.50 quads per cycle
-isotropic at two lanes, 2.91 and 0.50 at three.
-
-place-2 is ``.ci/run`` in a clean checkout of 12923ab, after the functional
-scan inputs of chains 0 to 15 were budgeted on clk. Placement met setup at
-+0.7 ps and hold at +10.5 ps at SS, and the early sign-off run passed.
    * - eco-2
      - 96d852a with the ECO changes of 375a7c2
      - one ECO round (setup target raised by 30 ps) on a copy of
@@ -349,3 +341,29 @@ scan inputs of chains 0 to 15 were budgeted on clk. Placement met setup at
      - 0 router violations
      - as metal-1
      - this table
+   * - release-1.2
+     - 5ef6d90 and d676060 (part 1), 1824430 (part 2)
+     - clean clone, empty build: the base with spare cells (no ECO round),
+       its metal revision (router clean at its first attempt, ``frozen``
+       PASS, 363 nets rerouted), views and acceptance, the ECO round test
+       (211 cells changed, router clean at its first attempt); part 1
+       SIGNOFF FAIL on ``rebuilt`` alone; part 2 at 1824430:
+       ``make signoff`` and ``--release`` both SIGNOFF PASS (31 passed,
+       ``frozen`` among them)
+     - +7.99 (sign-off)
+     - 0.0
+     - +9.66 FF, +16.35 TT, +31.68 SS (sign-off)
+     - 0
+     - 0 router violations; DRC and LVS pass
+     - 12,731 um2 of cells with 183.7 um2 of spares, 3,458 delay cells,
+       96,332 placed cells
+     - ``release-1.2.rst``
+
+lanes-1 is ``make lanes`` (``tb/run_lanes.sh``), which builds the bench
+against copies of the top with ``PROBE_LANES`` set to 2 and 3. Both runs
+passed: 2.00 probes per cycle in the collision stream and 0.50 quads per cycle
+isotropic at two lanes, 2.91 and 0.50 at three.
+
+place-2 is ``.ci/run`` in a clean checkout of 12923ab, after the functional
+scan inputs of chains 0 to 15 were budgeted on clk. Placement met setup at
++0.7 ps and hold at +10.5 ps at SS, and the early sign-off run passed.

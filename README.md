@@ -12,13 +12,14 @@ flat on ASAP7 at 850 MHz (SS, 0.63 V, 100 C, hold at FF), with nine
 
 ![Routed layout](doc/images/aniso_routed.png)
 
-The picture shows the routed, filled ECO database of run release-1.1, drawn by
-`flow/image.tcl` and reduced by `make doc/images/aniso_routed.png` as part
-of `make signoff`: the eight bank macros in the macro row at the south with their lane channels, the
+The picture shows the routed, filled metal revision of run release-1.2 (the
+released layout), drawn by `flow/image.tcl` and reduced by `make
+doc/images/aniso_routed.png` as part of `make signoff`: the eight bank macros in the macro row at the south with their lane channels, the
 tag macro in the north band, the request and result pins on the north edge,
 the probe and return pins on the south edge, and the pass-through and ring
-pins on the west and east edges. The placed block of run place-1 is in
-`doc/images/aniso_placed.png`.
+pins on the west and east edges. The spare clusters are too small to see
+at this scale; `doc/images/aniso_spares.png` shows them. The placed block
+of run place-1 is in `doc/images/aniso_placed.png`.
 
 ## Outline
 
@@ -35,69 +36,74 @@ failing test.
 
 ## Targets and results
 
-Release 1.2 is in preparation and not signed off; release 1.1 (commit
-1789876) remains the signed-off release. Release 1.2 adds 63 clusters of
-spare cells to the base layers (the plan's Spare cells section; the
-picture `doc/images/aniso_spares.png`, drawn by `scripts/spare_picture.py`
-from run metal-1's metal revision, shows them in red and the 17 in use in
-yellow), a metal-only ECO
-stage, `make metal`, whose first change list (`eco/metal_1.txt`) puts a
-spare buffer in front of each scan input's first flop (the plan's
-Metal-only ECO section), and the cause and fix of the ECO round's DRT-1231
-stop (run eco-2). Sign-off now judges the metal revision
-(`8_metal_final`), with `[frozen]` on the base's final database. Run
-metal-1 (`runs/metal-1.rst`), a clean clone from an empty build, built the
-base and its metal revision, whose sign-off run ended SIGNOFF FAIL on
-`rebuilt` alone (29 passed, `frozen` and the goals among them, power
-93.49 mW), since the committed views are release 1.1's; the release's own
-clean-clone run and `--release` run have not been made yet. Release 1.2's targets against release 1.1, as far as
-run metal-1 measured them:
+Release 1.2 is commit 1824430, and the block is signed off at it: in run
+release-1.2 (`runs/release-1.2.rst`) its `make signoff` ended SIGNOFF
+PASS (31 passed, among them `lock`, `rebuilt`, `record` and `frozen`, and
+4 of 4 goals; not applicable: `antenna`, `levels` and `faults`), and its
+`--release` run ended SIGNOFF PASS as well. Its layout is the first metal revision (`8_metal_final`) of a new base
+(`7_eco_final`), both built by the same `make signoff` from the committed
+files: the base layers hold 63 clusters of spare cells (the plan's Spare
+cells section), and the metal revision, `make metal`, connects 18 of them
+by the change list `eco/metal_1.txt` (a spare buffer in front of the first
+flop of each scan input, and one between `prb_credit` and its port buffer;
+the plan's Metal-only ECO section), in metal only. Sign-off judges the
+metal revision, with `[frozen]` on the base. The picture
+`doc/images/aniso_spares.png`, drawn by `scripts/spare_picture.py` from
+run release-1.2's metal revision, shows the clusters in red, the 18 spares
+in use in yellow and the macros in blue. Its views and record come from
+part 1 of run release-1.2: `make -k -j 2 signoff SIGNOFF_FLAGS=--record`
+in a clean clone beside the checkout, with an empty build and an empty
+home, which passed every check but `rebuilt`, since the committed Liberty
+views were release 1.1's. At 1824430, which adds them, the same clone's
+`make -k -j 2 signoff` reran the sign-off run, the simulations and the
+views' acceptance on that build, and `signoff run signoff/aniso.toml
+--release` (the command of `make signoff-release`) ran beside it; neither
+started from an empty build. The project's own checks passed in part 1's
+make: the spare report with its self-test, the shift simulation through
+all 17 chains of the metal revision, the four-state check, the floorplan
+and scan check, the views' acceptance with its self-tests, and the
+all-layer ECO round test on a copy of the routed base. One target stays
+open: the delay cells' own power, which release 1.1 missed after three
+attempts, reads 0.733 mW (Open items; `tb/pending` lists it as the
+project's own row, under which no sign-off check fails).
 
-| Target | Release 1.2 target | Release 1.1 (1789876) | Run metal-1 (base at 7e942cf, revision at 24b1868) |
+Release 1.2's targets against release 1.1 (`runs/release-1.2.rst` has the
+full table):
+
+| Target | Release 1.2 target | Release 1.1 (1789876) | Release 1.2 (run release-1.2, 1824430) |
 |---|---|---|---|
-| Spare clusters: every standard cell within 25 um, kinds, area | 1% to 2% of the base's cell area | none | 63 clusters, 1,197 cells, 183.7 um2 (1.46%), worst 23.12 um, 95th percentile 17.73 um (met) |
-| Metal revision: no cell added, removed, moved or resized | sign-off's `frozen` PASS | not applicable | PASS, 8 of 8, 336 nets rerouted (met) |
-| Router of the metal change | 0 violations at the first attempt | not applicable | 611, 375, 368, 0 (met) |
-| LEF | unchanged | | byte for byte release 1.1's (met) |
-| Hold at FF, each input port group | +10 ps flat, +8 ps on the model | `scan_` +5.95 and +4.64 | `scan_` +25.17 and +24.64; `prb_` +9.86 and +7.83 (missed; `prb_credit` added to the change list, not yet built) |
-| Placed cells, spares included | at most 97,000 | 95,143 | 96,332 (met) |
+| Spare clusters: every standard cell within 25 um, the kinds, area | 1% to 2% of the base's cell area | none | 63 clusters, 1,197 cells, 183.7 um2 (1.46% of 12,548 um2), worst 23.12 um, 95th percentile 17.73 um; `scripts/spare_report.tcl` PASS on the released database, and FAIL on the base with one cluster out (met) |
+| Metal revision: no cell added, removed, moved or resized | sign-off's `frozen` PASS | not applicable | PASS, 8 of 8, 363 nets rerouted (met) |
+| Router of the metal change | 0 violations at the first attempt | not applicable | one run: 619, 376, 368, 1, 1, 0 (met) |
+| All-layer ECO round on a copy of the routed base, setup target raised by 30 ps | routes clean with no whole-block retry | run eco-2, on release 1.1's block | 211 cells changed, 584 nets routed again, one router run to 0 violations, 1,747 s (met) |
+| LEF | unchanged | release 1.0's | byte for byte release 1.1's (met) |
+| Hold at FF, each input port group | +10 ps flat, +8 ps on the model | `scan_` +5.95 and +4.64 | every group +15.57 and +14.79 or more (`req_`); `scan_` +25.17 and +24.64, `prb_` +25.73 and +23.72 (met) |
+| Placed cells, fill and taps aside, spares and the 9 macros included | at most 97,000 | 95,143 | 96,332 (met) |
 | HB delay cells | at most 4,000 | 3,465 | 3,458 (met) |
-| Delay cells' own power | reported | 0.724 mW | 0.733 mW (sign-off's power by instance) |
-| Setup at SS and hold, sign-off | not negative | +15.0 and +6.1 ps | +7.99 and +9.66 ps |
+| Delay cells' own power (sign-off's power by instance) | reported | 0.724 mW | 0.733 mW (open row) |
+| Setup at SS, both modes, sign-off | not negative, TNS 0 | +15.0 ps | +7.99 ps, TNS 0 (met) |
+| Hold at SS, TT and FF, both modes, sign-off | not negative | +31.4, +16.4, +6.1 ps | +31.7, +16.4, +9.7 ps (met) |
 | Power at TT, isotropic | at most 93.7 mW | 93.44 mW | 93.49 mW (met) |
-| Shift simulation, all 17 chains | no wrong bit | pass | pass |
-| Views' acceptance with its self-tests | pass | pass | pass |
+| IR drop per rail; SLVT share; slew; outline | 3%; 25%; 320 ps; unchanged | 2.02% and 1.51%; 0.88%; 268.6 ps | 2.01% and 1.51%; 0.87%; 262.2 ps; 206.39 x 137.70 um (met) |
+| Shift simulation, all 17 chains; four-state check; floorplan and scan check | pass | pass | pass (met) |
+| Views' acceptance with its self-tests | pass | pass | pass (met) |
 
-Release 1.1 is commit 1789876, and the block is
-signed off at it: in run release-1.1 its `make signoff` ended SIGNOFF PASS
-(30 passed, among them `lock`, `rebuilt` and `record`, and 4 of 4 goals;
-not applicable: `frozen`, `antenna`, `levels` and `faults`), and its
-`--release` run ended SIGNOFF PASS as well. Release 1.1
-recovers the area and power that hold repair took in release 1.0 and
-gives the input ports a hold margin at FF; the chains are ordered on the
-clock tree's leaves and hold is repaired to a margin for each class of
-path (the plan's Hold and Scan sections). Its views and record come from
-run release-1.1 (`runs/release-1.1.rst`): `make -k -j 2 signoff
-SIGNOFF_FLAGS=--record` in a clean clone of c8552cb (the release's flow
-files) beside the checkout, with an empty build and an empty home, which
-passed every check but `rebuilt` and `record`, the two that 1789876
-renews. At 1789876, whose changes are none of the flow stages' inputs, the
-same clone's `make -k -j 2 signoff` reran the simulations and the whole
-sign-off run on that build, and `signoff run signoff/aniso.toml --release`
-(the command of `make signoff-release`) ran beside it; neither started
-from an empty build. The project's own checks passed in the same make:
-the shift simulation through all 17 chains of the final database, the
-four-state check, the SLVT share, the floorplan and scan check, and the
-views' acceptance with its self-tests. The routed block met every target
-before any ECO round, so the ECO stage only extracted and timed it. One
-release 1.1 target is missed: the delay cells' own power fell by 35%, not
-by half (second table, and Open items); `tb/pending` lists it as the
-project's own row, under which no sign-off check fails.
+Release 1.1 is commit 1789876, signed off in run release-1.1
+(`runs/release-1.1.rst`): its clean-clone `make signoff` and its
+`--release` run both ended SIGNOFF PASS (30 passed; `frozen` not
+applicable). It recovered the area and power that hold repair took in
+release 1.0 and gave the input ports a hold margin at FF; the chains are
+ordered on the clock tree's leaves and hold is repaired to a margin for
+each class of path (the plan's Hold and Scan sections). Its commit keeps
+all its files in the history; it has not been rebuilt since run
+release-1.1.
 
 Release 1.0 is commit e2ff31a, signed off in run
 release-1.0 (`runs/release-1.0.rst`): SIGNOFF PASS in a clean clone from
 an empty build and in its `--release` run. The figures below come from the
-runs named in the last column, with their commits; `runs/runs.rst` lists
+runs named in the last column, with their commits; those of run
+release-1.2 are its sign-off run's and, for the views, the scan shift and
+the SLVT share, its own checks in the same make. `runs/runs.rst` lists
 every run.
 
 | Target | Specification | Measured | Run (commit) |
@@ -106,23 +112,23 @@ every run.
 | Isotropic stream, quads per cycle | 1.00 | 1.00 | bench-1 (b0ef6fd), release-1.0 (e2ff31a) |
 | Collision and isotropic rates at `PROBE_LANES` 2 and 3 | 2.00 and 0.50, 2.91 and 0.50 | 2.00 and 0.50, 2.91 and 0.50 | lanes-1 (8073699) |
 | Pass-through latency | exactly 2 cycles | 2 cycles on every word | bench-1 (b0ef6fd) |
-| Bench runs bit-exact against the model, RTL and both netlists | all | all 12 runs on the RTL, 24 netlist runs pass | release-1.1 (1789876) |
-| Line and branch coverage | 90% each | 99.0% lines, 98.6% branches | bench-1 (b0ef6fd), release-1.0 (e2ff31a) |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench-1 (b0ef6fd), release-1.0 (e2ff31a) |
-| Setup slack at SS, 1.176 ns, both modes | not negative | +15.0 ps, TNS 0 | release-1.1 (1789876) |
-| Hold slack at SS, TT and FF, both modes | not negative | +31.4 ps (SS), +16.4 ps (TT), +6.1 ps (FF) | release-1.1 (1789876) |
-| Slew, capacitance and clock checks | sign-off's limits | slew at most 268.6 ps at SS (limit 320); clock-pin slew 40.4 ps at TT (limit 60); port skew 39.6 ps at SS (limit 58.8) | release-1.1 (1789876) |
-| Static IR drop per rail | 3% | 2.02% (14.1 mV) on VDD, 1.51% on VSS | release-1.1 (1789876) |
-| DRC, LVS and routing | clean | 0 router violations; routing (0 of 96,296 signal nets open), DRC and LVS pass | release-1.1 (1789876) |
-| Routing layers | signals on M1 to M7 | no signal net above M7, supplies up to M9 | release-1.1 (1789876) |
-| SLVT share of placed cells | at most 25% | 0.88% of 88,801 cells | release-1.1 (c8552cb) |
+| Bench runs bit-exact against the model, RTL and both netlists | all | all 12 runs on the RTL, 24 netlist runs pass | release-1.2 (1824430) |
+| Line and branch coverage | 90% each | 99.0% lines, 98.6% branches | bench-1 (b0ef6fd), release-1.2 (1824430) |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | bench-1 (b0ef6fd), release-1.2 (1824430) |
+| Setup slack at SS, 1.176 ns, both modes | not negative | +7.99 ps, TNS 0 | release-1.2 (1824430) |
+| Hold slack at SS, TT and FF, both modes | not negative | +31.7 ps (SS), +16.4 ps (TT), +9.7 ps (FF) | release-1.2 (1824430) |
+| Slew, capacitance and clock checks | sign-off's limits | slew at most 262.2 ps at SS (limit 320); clock-pin slew 33.4 ps at TT (limit 60); port skew 40.1 ps at SS (limit 58.8) | release-1.2 (1824430) |
+| Static IR drop per rail | 3% | 2.01% (14.1 mV) on VDD, 1.51% on VSS | release-1.2 (1824430) |
+| DRC, LVS and routing | clean | 0 router violations; routing (0 of 96,429 signal nets open), DRC and LVS pass | release-1.2 (1824430) |
+| Routing layers | signals on M1 to M7 | no signal net above M7, supplies up to M9 | release-1.2 (1824430) |
+| SLVT share of placed cells | at most 25% | 0.87% of 89,872 cells on the placed database | release-1.2 (1824430) |
 | Starting utilization | 52% | 51.97% | place-1 (b0ef6fd) |
 | Die outline | 1.5:1, long axis east-west | 206.39 x 137.70 um (1.499:1) | place-1 (b0ef6fd) |
-| Synthesized cells | at most 1.5 times the planned 100,000 | 78,754 cells with buffers and ties aside (85,568 in all) | release-1.1 (1789876) |
-| Scan shift through all 17 chains | no wrong bit | 17 of 17 chains pass on the ECO database | release-1.1 (1789876) |
+| Synthesized cells | at most 1.5 times the planned 100,000 | 78,754 cells with buffers and ties aside (85,568 in all) | release-1.2 (1824430) |
+| Scan shift through all 17 chains | no wrong bit | 17 of 17 chains pass on the metal revision | release-1.2 (1824430) |
 | Die area, outline fixed at RTL freeze | at most 28,420 um2 | 28,420 um2 | release-1.0 (e2ff31a) |
-| Hand-off views accepted as the top owner uses them | LEF, both SDC and both Liberty views pass | all pass, each check seen to fail on a spoiled view; Liberty within 8 ps of the flat block's port slack | release-1.1 (c8552cb) |
-| Power on the isotropic workload | reported | 93.4 mW at TT | release-1.1 (1789876) |
+| Hand-off views accepted as the top owner uses them | LEF, both SDC and both Liberty views pass | all pass, each check seen to fail on a spoiled view; Liberty within 8 ps of the flat block's port slack | release-1.2 (1824430) |
+| Power on the isotropic workload | reported | 93.5 mW at TT | release-1.2 (1824430) |
 
 Release 1.1's targets, against release 1.0. Where a row says sign-off,
 the figure comes from release-1.1's sign-off run at 1789876; the delay
@@ -174,13 +180,16 @@ clean checkout. Other targets:
 | `make flow` | The flow through placement with its reports and the cell counts at 2, 3 and 4 lanes |
 | `make chains`, `make scan-sim` | Stitches the scan chains, then shifts a pattern through every chain |
 | `make cts`, `grt`, `route`, `final` | Clock tree, global and detailed routing, fill and GDS (`flow/backend.mk`) |
+| `make metal` | The metal-only revision of the base's final database by the change list `eco/metal_1.txt`, its extraction, GDS without new fill and timing in both modes at SS, TT and FF (`flow/eco_metal.tcl`) |
+| `make spare-report` | The spare report on the base and on the metal revision, and its self-test on the base with one cluster taken out |
+| `make eco-round-test` | One all-layer ECO round, its setup target raised by 30 ps, on a copy of the routed base in `build/eco_round`, and the checks of its result (`tests/run_eco_round.sh`) |
 | `make eco` | The ECO rounds on the routed block, each on its own extraction, with fill and GDS, then timing in both modes at SS, TT and FF; fails on a setup or hold miss. No round runs when the extracted routed block meets timing, has no pin over its slew or capacitance limit and no port register more than 50 ps from the mean arrival |
 | `make eco-status` | Feeds the ECO's status checks good and spoiled status files |
 | `make views` | LEF, netlist, SPEF, Liberty at SS and at FF and an SDC for each mode, each corner and mode in a session of its own, in `build/flow/views/` |
 | `make accept-views` | Uses the views as the top owner does, in fresh sessions without the database, and shows each check failing once on a spoiled view (`scripts/accept_views.sh`) |
 | `make scan-sim-final` | The shift simulation on the database after the ECO round |
 | `make xcheck` | Four-state simulation (Icarus) showing no unknown control output after both resets |
-| `make signoff` | Everything from a clean checkout to the ECO database, the shift and four-state simulations, the floorplan check, the views and their acceptance, the routed picture and the full sign-off run |
+| `make signoff` | Everything from a clean checkout to the base's final database and its metal revision, the spare report, the shift and four-state simulations, the floorplan check, the views and their acceptance, the ECO round test, the pictures and the full sign-off run |
 | `make signoff-release` | `signoff run signoff/aniso.toml --release` on a finished build: the release bars, with nothing open |
 | `make flow-reports` | Timing, utilization by band and unit, and the SLVT share after placement |
 
@@ -190,13 +199,14 @@ command (8 threads) beside the views' acceptance and the simulations. The
 command starts once the LEF and both Liberty views are written, since its
 `rebuilt` check compares them with the committed copies in `views/`. A stage runs again only when the content
 of its inputs changes. Outputs go to `build/`, which you can make a link to
-a folder of your choice. From an empty build, release-1.1 took 3 h 06 min
-to the ECO database on 15 cores, beside trial runs that shared the cores
-(29 minutes in the tree, 59 in global routing and 73 in detailed routing,
-at 15.6 GB), and the views, their acceptance and the sign-off run 52
-minutes more: 3 h 58 min in all (release-1.0: 2 h 37 min and 3 h 32 min).
-`make signoff-release` takes about 41 minutes (release-1.1, beside a whole
-sign-off run).
+a folder of your choice. From an empty build, release-1.2 took 1 h 57 min
+to the base's final database on 15 cores (23 minutes in the tree, 35 in
+global routing and 42 in detailed routing, at 15.7 GB), 30 minutes more to
+the metal revision (24 minutes in the metal stage, at 17.2 GB, beside the
+ECO round test at 18.3 GB), and the views, their acceptance and the
+sign-off run 38 minutes more: 3 h 05 min in all (release-1.1, beside trial
+runs: 3 h 58 min). `make signoff-release` takes about 33 minutes (release-1.2,
+beside a whole sign-off run).
 `make eco-round-test`, which `make signoff` runs, copies the routed base
 into `build/eco_round` and runs one all-layer ECO round on it (about an
 hour); once a round has passed there, it is checked again but not run again
@@ -230,22 +240,15 @@ signoff/aniso.toml` counts as signed off.
 
 ## Open items
 
-- Release 1.2 is not signed off. Run metal-1 built the base with its spare
-  cells and the metal revision (`runs/metal-1.rst`), and its sign-off run
-  failed on `rebuilt` alone. The `prb_` input group reads +9.86 ps flat and
-  +7.83 ps on the model at FF there, short of +10 and +8; the change list
-  now adds a spare buffer at `prb_credit`, not yet built. The views'
-  commit for `rebuilt`, the record, the clean-clone release run and its
-  `--release` run are still to be made.
-  `make eco-round-test` has run on release 1.1's routed block (run eco-2),
-  not yet on the base with spares.
 - The detailed router's own check reads 452 violations (mostly end-of-line
   keep-out and spacing on M2 to M4) on release 1.1's routed block as read
   back from the database, the same on `5_route.odb` without fill as on
   `7_eco_final.odb` with it, although the routing stage ended with 0 and
   sign-off's DRC passes. A router run on a routed block (the ECO round,
   the metal stage) therefore starts from those and reroutes the nets
-  around them, so a metal revision changes more wires than its own nets.
+  around them, so a metal revision changes more wires than its own nets:
+  release 1.2's metal stage routed 83 nets, and sign-off's `frozen` check
+  counts 363 rerouted (run release-1.2).
 - The views' check that the metal revision's abstract equals the LEF
   catches a changed pin (seen failing on a LEF with one pin moved), but the
   abstract's obstructions cover every layer over the whole outline, so it
@@ -254,7 +257,10 @@ signoff/aniso.toml` counts as signed off.
 - The delay cells' own power fell from 1.121 mW (release 1.0) to
   0.724 mW in run release-1.1 (sign-off's power report by instance, TT,
   isotropic), 35% less, short of the target of half (0.561 mW) after three
-  attempts (`runs/power-1.rst`): this flow, a trial that clocked the
+  attempts (`runs/power-1.rst`); release 1.2 reads 0.733 mW for its 3,458
+  delay cells, 0.525 mW of it on the 1,770 of the input-port paths (run
+  release-1.2, measured in the same way). The three attempts were this
+  flow, a trial that clocked the
   input-capture gates earlier at the tree (the input paths' hold need grew:
   -65.2 ps against -43.9 ps at the first global-route estimate) and a trial
   that trimmed the delay cells that repair made longer than their paths
@@ -262,23 +268,26 @@ signoff/aniso.toml` counts as signed off.
   stayed, and the projection is 0.584 mW at best). Neither trial is in the
   flow; what is kept of their code is in `runs/trials/`. `tb/pending`
   lists the target as the project's own row, since no sign-off check fails
-  under it. 0.513 mW of it is on the 1,741 delay
+  under it. In release 1.1, 0.513 mW of it was on the 1,741 delay
   cells of the input-port paths, which toggle with the port data: the
-  registers that capture `l1_in_data` and lane 0's `ret_data` are clocked
+  registers that capture `l1_in_data` and lane 0's `ret_data` were clocked
   13 to 17 ps after the mean arrival at FF, from which the input budgets
   count, since their clock gates hang on `clkbuf_leaf_13_clk`, whose long
-  wires take 71.8 ps at FF.
+  wires took 71.8 ps at FF (run release-1.1; not measured again on release
+  1.2).
 - Release 1.0's hold at FF passed by 0.19 ps on the input path from
   `ret_data[40]` to lane 0's `a0_data_q[40]`, which left the top owner no
   hold margin on that port group (+0.44 ps flat and -0.86 ps on the
-  Liberty model in the views' acceptance). Release 1.1's views read
-  +15.82 ps flat and +14.38 ps on the model there. The least margin is now
-  on the `scan_` inputs, +5.95 ps flat and +4.64 ps on the model (release
-  1.0: +10.84 and +9.61), and sign-off's worst hold at FF, +6.1 ps, is
-  `scan_in[0]` to lane 0's `a0_data_q[26]` SI: above the target, but within
-  the 4 to 6 ps by which the sign-off tool's closing notes (`signoff help
-  closing`, "asap7, at 20,000 cells and more") report hold inside a flat
-  top reading worse (`doc/integration.rst`).
+  Liberty model in the views' acceptance). Release 1.1 left the least, +5.95 ps
+  flat and +4.64 ps on the model, on the `scan_` inputs, which release
+  1.2's metal change raised to +25.17 and +24.64 ps. In release 1.2 the
+  least margin at FF is on the `req_` inputs, +15.57 ps flat and +14.79 ps
+  on the model, and sign-off's worst hold at FF, +9.66 ps, is a scan hop
+  inside the block (`u_split.exponent3[30]` to `u_split.magnitude3[165]`
+  SI; run release-1.2). That is above the 4 to 6 ps by which the sign-off
+  tool's closing notes (`signoff help closing`, "asap7, at 20,000 cells
+  and more") report hold inside a flat top reading worse than in the block
+  alone (`doc/integration.rst`), but it is not proven at a top.
 - The trunk nets `clknet_1_0_0_clk` and `clknet_1_1_0_clk_regs` read
   125.7 and 119.0 ps of slew at SS on route-7's extraction (247 ps on
   route-4's for the second, which feeds the register files' clock driver).
