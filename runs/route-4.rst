@@ -59,11 +59,13 @@ printed a worst setup slack of -419 ps on one endpoint outside the three
 path groups it lists; sign-off's setup items all passed, and that endpoint
 was not traced in this run.
 
-Sign-off's verdict and the checks, as the tool printed them:
+Sign-off's verdict and the checks, as the tool printed them, but for the
+``lock`` line, which named a folder outside the repository and is given
+here in short:
 
 ::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked copy to compare, so nothing was compared)
    N/A   frozen       the configuration freezes nothing
    N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  size         2 of 2 items passed, 44 s
