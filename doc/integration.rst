@@ -249,7 +249,9 @@ Resets
 ------
 
 Each reset pin is synchronized by two flip-flops in its own domain. Both
-clocks must run while either reset is asserted.
+clocks must run while either reset is asserted. Both clocks must run
+continuously in the functional mode, and four ``clk`` cycles must be shorter
+than one ``ring_clk`` cycle.
 
 .. list-table::
    :header-rows: 1
@@ -259,10 +261,13 @@ clocks must run while either reset is asserted.
      - A reset of this domain alone
    * - ``rst_n``
      - 32 ``clk`` cycles
-     - Discards every quad in the block, with no result. The ring registers
-       keep their values. When it ends, the core reloads the configuration
-       from the ring side and holds ``req_ready`` low until it has (at most
-       4 ``ring_clk`` and 8 ``clk`` cycles). The error flags read 0.
+     - Discards the quads still in the block when it takes effect, with no
+       result; a result or probe offered up to that edge is transferred as
+       usual. The ring registers keep their values. When it ends, the core
+       reloads the configuration from the ring side and holds ``req_ready``
+       low until it has (at most 4 ``ring_clk`` and 8 ``clk`` cycles,
+       counted from the end of the later reset when both overlap). The error
+       flags read 0.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
      - Returns the ring registers to their reset values and sends them to
@@ -290,7 +295,7 @@ controller therefore addresses the *n*-th block after it (from 0) with node
 *n*, which reaches up to 63 blocks. A write is consumed by its block. A read
 turns into a reply with node 63 and the register's value. Every block
 delays a packet by three ``ring_clk`` cycles, so a reply from any block
-reaches the controller 48 x 3 = 144 cycles (14.4 us) after the request
+reaches the controller 48 x 3 = 144 cycles (1.44 us) after the request
 leaves it. The register map is in the interface document.
 
 The ring ports have 40% of the 10 ns period outside the block. Inside, the

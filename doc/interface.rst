@@ -25,7 +25,9 @@ ring_rst_n in           Ring reset, active low, synchronous to ``ring_clk``
 
 Each reset pin is synchronized into its own domain by two flip-flops, so the
 reset takes effect two cycles after the pin falls and ends two cycles after it
-rises. Both clocks must run while either reset is asserted.
+rises. Both clocks must run while either reset is asserted. Both clocks must
+run continuously in the functional mode, and four ``clk`` cycles must be
+shorter than one ``ring_clk`` cycle.
 
 =========== ============================ ==========================================
 Reset       Minimum length               What it clears
@@ -38,12 +40,14 @@ ring_rst_n  4 ``ring_clk`` cycles        Ring registers, ring node, ring side of
                                          the crossings
 =========== ============================ ==========================================
 
-A core reset discards every quad in the block, including one accepted in the
-two cycles after ``rst_n`` falls, before the reset takes effect. No result is
-sent for them. A core reset alone leaves the ring registers as they are. When it ends, the
-core asks the ring side for the current configuration and keeps ``req_ready``
-low until it has loaded it, which takes at most 4 ``ring_clk`` cycles and 8
-``clk`` cycles. The error flags read 0 after a core reset.
+A core reset discards the quads still in the block when it takes effect,
+including one accepted in the two cycles after ``rst_n`` falls; no result is
+sent for them. A result or probe offered up to that edge is transferred as
+usual. A core reset alone leaves the ring registers as they are. When it ends,
+the core asks the ring side for the current configuration and keeps
+``req_ready`` low until it has loaded it, which takes at most 4 ``ring_clk``
+cycles and 8 ``clk`` cycles, counted from the end of the later reset when both
+overlap. The error flags read 0 after a core reset.
 
 A ring reset alone returns the ring registers to their reset values and then
 sends them to the core, which loads them as after any configuration write.
@@ -82,7 +86,8 @@ req_max_level        4      Highest LOD level (integer)
 ==================== ====== ===================================================
 
 A quad whose lane mask is 0 is accepted, sends no probe and returns a result
-of zeros with a lane mask of 0.
+of zeros with a lane mask of 0. It takes a slot and one splitter cycle, and no
+probe credit. ``req_valid`` may fall without a transfer.
 
 Footprint
 ---------
@@ -113,8 +118,9 @@ by 65504 with its sign, here and in the probe offsets.
 0   256  406  512  594  662  719  768  812  850  886  918  947  975  1000 1024
 === ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ==== ====
 
-The log2 is a linear approximation between powers of two, so it can be up to
-0.086 below the true value. The ratio and N follow the model, not the true
+The log2 is a linear approximation between powers of two, and its fraction is
+truncated to 8 bits, so the 8.8 log2 of a squared length is up to 0.090 below
+the true value. The ratio and N follow the model, not the true
 logarithm.
 
 Probe port
@@ -304,6 +310,9 @@ Reg Name      Bits        Description                           Reset
 Unused bits read as 0. The ERROR flags are sticky and live in the core. A
 read returns their level through a two-stage synchronizer, and writing 1 to a
 bit clears it. A flag that is set in the same cycle as its clear stays set.
+A flag is set within 4 ``clk`` cycles of the return or credit that breaks the
+rule, and a read sampled on ``ring_in_*`` one ``ring_clk`` cycle or more after
+that returns it.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -317,11 +326,13 @@ a core reset, and the ring side sends one after a ring reset.
 
 A quad uses the configuration that the core holds when the quad passes the
 front end. A configuration write takes effect in the core within 2
-``ring_clk`` cycles and 4 ``clk`` cycles of the write's processing edge. Quads
-accepted in that window may use either the old or the new values.
+``ring_clk`` cycles and 4 ``clk`` cycles of the ``ring_clk`` edge that samples
+the write on ``ring_in_*``. Quads accepted in that window may use either the
+old or the new values.
 
 After a clear, a read can still return 1 for up to three ``ring_clk`` cycles,
-while the clear crosses to the core and the cleared level crosses back. A read
+counted from the edge that samples the clear on ``ring_in_*``, while the clear
+crosses to the core and the cleared level crosses back. A read
 after that returns 0 unless the error has occurred again.
 
 Scan
@@ -366,4 +377,6 @@ Request during core reset          Not accepted, ``req_ready`` is 0
 Ring write while a quad is in the  The quad uses the old or the new value
 front end
 Error set and cleared in one cycle The flag stays set
+Ring read right behind a write of  Returns the written value, since packets
+register 0, 1 or 2                 are processed in order
 ================================== ==========================================

@@ -4,8 +4,8 @@ Implementation plan
 The ``aniso`` block is the anisotropic footprint builder and probe accumulator
 of a GPU texture unit. One instance sits in each shader core. It is closed
 flat, as one level, on ASAP7 at 850 MHz at the slow corner (SS, 0.63 V,
-100 C), with hold also met at the fast corner (FF). It contains about 50,000
-placed cells and nine ``fakeregfile_128x64`` register-file macros.
+100 C), with hold also met at the fast corner (FF). It contains about 94,000
+placed cells (see Size) and nine ``fakeregfile_128x64`` register-file macros.
 
 This document is the specification of the implementation: units, pipeline,
 timing budgets, clocking, floorplan, power and scan. What is seen at the ports
@@ -86,9 +86,12 @@ only. No exception is set on any path inside the ``clk`` domain.
      - 640 ps outside
      - 1176 - 640 - 35 = 501 ps, so the entry and exit registers are held
        within about 10 um of their pins
-   * - Ring and scan ports
+   * - Ring ports, ``scan_in[16]`` and ``scan_out[16]`` (chain 16, on ``ring_clk``)
      - 40% of 10 ns outside
      - 5965 ps
+   * - ``scan_en``, ``scan_in[0..15]`` and ``scan_out[0..15]`` (functional mode)
+     - 470.4 ps outside (40% of the core period)
+     - 1176 - 470.4 - 35 = 670.6 ps
    * - Accumulate loop (A2)
      - one cycle
      - 1176 - 35 - 240 (macro clock to output, 218 ps plus 10%) - 55
