@@ -7,18 +7,20 @@ include flow/backend.mk
 include flow/accept.mk
 
 .PHONY: test test-950 bench lanes eco-status ring-chain spare-clocks scan-sim scan-sim-final xcheck signoff signoff-rtl \
-  signoff-early clock-slew slvt-final
+  signoff-early clock-slew slvt-final mode-sdc scan-enable scan-enable-final
 
 # CI test: RTL sign-off checks, the flow through global placement, the early
-# sign-off run on the placed database, the floorplan targets and the spares,
-# then the 950 MHz grade's own part of it. Give make -j 2, so that the grades
-# place side by side.
-test: eco-status signoff-rtl place signoff-early flow-check spare-report-placed spare-clocks test-950
+# sign-off run on the placed database, the floorplan targets, the spares and
+# the scan enable's timing, the timing sessions' constraints, then the 950
+# MHz grade's own part of it. Give make -j 2, so that the grades place side
+# by side.
+test: eco-status mode-sdc signoff-rtl place signoff-early flow-check spare-report-placed spare-clocks scan-enable test-950
 
 # The grades share the RTL and the bench, so the 950 MHz grade's RTL checks
 # are its lock, design description and bench at its own clock.
 test-950:
-	$(MAKE) --no-print-directory GRADE=950 SIGNOFF_RTL_CHECKS=lock,design,bench signoff-rtl place signoff-early flow-check
+	$(MAKE) --no-print-directory GRADE=950 SIGNOFF_RTL_CHECKS=lock,design,bench signoff-rtl place signoff-early flow-check \
+	  scan-enable
 
 bench:
 	tb/run_bench.sh
@@ -29,6 +31,31 @@ lanes:
 eco-status:
 	tests/run_eco_status.sh
 	tests/run_eco_round.sh self-test
+
+# every timing session of the ECO and metal stages reads its own mode's
+# constraints, in both grades
+mode-sdc:
+	tests/run_mode_sdc.sh
+
+# The scan enable reaches every SE pin by a timed path in the shift mode:
+# first the self-test with scan_en held at 1, which must fail, then the
+# check. On the placed database at SS, and on the released one at SS and FF
+# with its extraction.
+SCAN_ENABLE = env SCAN_EN_ODB=$(1) SCAN_EN_SPEF=$(2) SCAN_EN_CORNERS="$(3)" SCAN_EN_OUT=$(FLOW_REPORTS)/$(4) \
+  $(call FLOW_OPENROAD_MODE,shift) scripts/scan_enable.tcl
+define scan_enable_run
+	@mkdir -p $(FLOW_REPORTS)
+	SCAN_EN_CASE=1 $(call SCAN_ENABLE,$(1),$(2),$(3),$(4)_selftest) > $(FLOW_REPORTS)/$(4)_selftest.txt; status=$$?; \
+	  grep '^scan_enable' $(FLOW_REPORTS)/$(4)_selftest.txt | tail -n 3; \
+	  if test $$status -eq 0; then echo "scan_enable: self-test FAIL, the check passed with scan_en held at 1"; exit 1; fi; \
+	  echo "scan_enable: self-test PASS, the check failed with scan_en held at 1"
+	$(call SCAN_ENABLE,$(1),$(2),$(3),$(4)) > $(FLOW_REPORTS)/$(4).txt; status=$$?; \
+	  grep '^scan_enable' $(FLOW_REPORTS)/$(4).txt; test $$status -eq 0
+endef
+scan-enable: $(PLACED_ODB) scripts/scan_enable.tcl
+	$(call scan_enable_run,$(PLACED_ODB),placement,ss,scan_enable_placed)
+scan-enable-final: $(GRADE_FINAL).odb scripts/scan_enable.tcl
+	$(call scan_enable_run,$(GRADE_FINAL).odb,$(GRADE_SPEF),ss ff,scan_enable_final)
 
 ring-chain:
 	tests/run_ring_chain.sh
@@ -65,7 +92,8 @@ GRADE_SIGNOFF := doc/images/aniso_routed.png doc/images/aniso_spares.png
 else
 GRADE_SIGNOFF := clock-slew doc/images/aniso_950_routed.png doc/images/aniso_950_spares.png
 endif
-signoff: signoff-full scan-sim-final xcheck flow-check views accept-views spare-report slvt-final eco-round-test $(GRADE_SIGNOFF)
+signoff: signoff-full scan-sim-final scan-enable-final xcheck flow-check views accept-views spare-report slvt-final eco-round-test \
+  $(GRADE_SIGNOFF)
 
 SIGNOFF_RTL_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-rtl: $(GRADE_DESIGN)

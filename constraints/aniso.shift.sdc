@@ -17,9 +17,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Hold scan shift on for the whole mode.
-set_case_analysis 1 [get_ports scan_en]
-
 # port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -36,7 +33,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # Port budgets count from the mean clock arrival at the registers, 40% of
-# the shift period on every port.
+# the shift period on every port. scan_en is a timed input like the others:
+# the tester drops it after the last shift edge, and its paths to the SE pin
+# of every scan flop and of every clock gate get setup and hold checks here.
+# No constant holds it, so the clock gates pass their clocks to the timer
+# whatever their enables carry.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
@@ -56,6 +57,12 @@ set_input_delay {*}$ring -max 4000 [get_ports {ring_rst_n ring_in_* scan_in[16]}
 set_input_delay {*}$ring -min 0 [get_ports {ring_rst_n ring_in_* scan_in[16]}]
 set_output_delay {*}$ring -max 4000 [get_ports {ring_out_* scan_out[16]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_* scan_out[16]}]
+
+# scan_en reaches the flops of both clocks, chains 0 to 15 on clk and chain
+# 16 on ring_clk, and the tester drops it within the budget of each. Against
+# clk alone its paths to chain 16 would be crossings, with no hold check.
+set_input_delay {*}$ring -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring -min 0 -add_delay [get_ports scan_en]
 
 # The core reset pin is asynchronous to clk and is sampled by a two-stage
 # reset synchronizer. Bound it to its synchronizer by one shift period.

@@ -3,8 +3,8 @@
 # Global and detailed routing run on eight threads, every other stage on the
 # flow's four.
 BACKEND_ROUTE_THREADS := 8
-BACKEND_OPENROAD_ROUTE = env FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(GRADE_SDC) FLOW_THREADS=$(BACKEND_ROUTE_THREADS) PROBE_LANES=$(PROBE_LANES) \
-  openroad -no_splash -threads $(BACKEND_ROUTE_THREADS) -exit
+BACKEND_OPENROAD_ROUTE = env FLOW_BUILD=$(FLOW_BUILD) FLOW_MODE=func FLOW_SDC=$(MODE_SDC_func) FLOW_THREADS=$(BACKEND_ROUTE_THREADS) \
+  PROBE_LANES=$(PROBE_LANES) openroad -no_splash -threads $(BACKEND_ROUTE_THREADS) -exit
 BACKEND_VIEWS := $(FLOW_BUILD)/views
 
 # The tree starts from the stitched chains. Taking the placed database
@@ -49,7 +49,7 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.gds
 # revision's abstract is the same.
 BACKEND_VIEWS_OPENROAD = env VIEWS_SOURCE=$(GRADE_FINAL).odb $(FLOW_OPENROAD)
 $(FLOW_BUILD)/keys/views.key: $(GRADE_FINAL).odb $(FLOW_BUILD)/7_eco_final.odb FORCE
-	$(call flow_key,$(GRADE_FINAL).odb $(filter-out $(GRADE_FINAL).odb,$(FLOW_BUILD)/7_eco_final.odb) $(FLOW_COMMON) constraints/aniso.shift.sdc flow/views.tcl)
+	$(call flow_key,$(GRADE_FINAL).odb $(filter-out $(GRADE_FINAL).odb,$(FLOW_BUILD)/7_eco_final.odb) $(FLOW_COMMON) $(MODE_SDC_shift) flow/views.tcl)
 $(BACKEND_VIEWS)/aniso.lef: $(FLOW_BUILD)/keys/views.key
 	$(FLOW_STAGE) views_abstract env VIEW=abstract $(BACKEND_VIEWS_OPENROAD) flow/views.tcl
 	$(FLOW_STAGE) views_netlist env VIEW=netlist $(BACKEND_VIEWS_OPENROAD) flow/views.tcl
@@ -62,14 +62,13 @@ $(BACKEND_VIEWS)/aniso.%.sdc: $(FLOW_BUILD)/keys/views.key
 # fill and GDS, then timing in both modes at SS, TT and FF. The stage fails
 # when a setup or hold miss remains, and leaves its databases for diagnosis.
 $(FLOW_BUILD)/keys/eco.key: $(FLOW_BUILD)/6_final.odb FORCE
-	$(call flow_key,$< $(FLOW_COMMON) flow/eco.sh flow/eco_status.sh flow/eco.tcl flow/access.tcl flow/eco_check.tcl flow/corners.tcl flow/finish.tcl constraints/aniso.shift.sdc,threads=$(BACKEND_ROUTE_THREADS))
+	$(call flow_key,$< $(FLOW_COMMON) flow/eco.sh flow/eco_status.sh flow/eco.tcl flow/access.tcl flow/eco_check.tcl flow/corners.tcl flow/finish.tcl $(MODE_SDC_shift),threads=$(BACKEND_ROUTE_THREADS))
 $(FLOW_BUILD)/7_eco_final.gds: $(FLOW_BUILD)/keys/eco.key
 	env FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(GRADE_SDC) FLOW_THREADS=$(BACKEND_ROUTE_THREADS) PROBE_LANES=$(PROBE_LANES) flow/eco.sh
 	$(FLOW_STAGE) eco_final env FINISH_SOURCE=$(FLOW_BUILD)/7_eco.odb FINISH_STEM=$(FLOW_BUILD)/7_eco_final \
 	  $(FLOW_OPENROAD) flow/finish.tcl
-	$(FLOW_STAGE) eco_check_func env ECO_MODE=func $(FLOW_OPENROAD) flow/eco_check.tcl & func=$$!; \
-	  env FLOW_SDC=constraints/aniso.shift.sdc $(FLOW_STAGE) eco_check_shift env ECO_MODE=shift \
-	    $(FLOW_OPENROAD) flow/eco_check.tcl; shift=$$?; \
+	$(FLOW_STAGE) eco_check_func $(call FLOW_OPENROAD_MODE,func) flow/eco_check.tcl & func=$$!; \
+	  $(FLOW_STAGE) eco_check_shift $(call FLOW_OPENROAD_MODE,shift) flow/eco_check.tcl; shift=$$?; \
 	  wait $$func; test $$? -eq 0 -a $$shift -eq 0
 
 # Metal-only revision of the base's final database: the change list
@@ -78,7 +77,7 @@ $(FLOW_BUILD)/7_eco_final.gds: $(FLOW_BUILD)/keys/eco.key
 # both modes at SS, TT and FF.
 METAL_CHANGES := eco/metal_1.txt
 $(FLOW_BUILD)/keys/metal.key: $(FLOW_BUILD)/7_eco_final.odb FORCE
-	$(call flow_key,$< $(METAL_CHANGES) $(FLOW_COMMON) flow/corners.tcl flow/access.tcl flow/eco_metal.tcl flow/eco.tcl flow/eco_check.tcl flow/finish.tcl constraints/aniso.shift.sdc,threads=$(BACKEND_ROUTE_THREADS))
+	$(call flow_key,$< $(METAL_CHANGES) $(FLOW_COMMON) flow/corners.tcl flow/access.tcl flow/eco_metal.tcl flow/eco.tcl flow/eco_check.tcl flow/finish.tcl $(MODE_SDC_shift),threads=$(BACKEND_ROUTE_THREADS))
 $(FLOW_BUILD)/8_metal_final.gds: $(FLOW_BUILD)/keys/metal.key
 	$(FLOW_STAGE) metal env METAL_CHANGES=$(METAL_CHANGES) $(BACKEND_OPENROAD_ROUTE) flow/eco_metal.tcl
 	$(FLOW_STAGE) metal_extract env ECO_STEP=extract ECO_SOURCE=$(FLOW_BUILD)/8_metal.odb \
@@ -86,11 +85,10 @@ $(FLOW_BUILD)/8_metal_final.gds: $(FLOW_BUILD)/keys/metal.key
 	cat $(FLOW_BUILD)/8_metal.status
 	$(FLOW_STAGE) metal_final env FINISH_SOURCE=$(FLOW_BUILD)/8_metal.odb FINISH_STEM=$(FLOW_BUILD)/8_metal_final FINISH_FILL=0 \
 	  $(FLOW_OPENROAD) flow/finish.tcl
-	$(FLOW_STAGE) metal_check_func env ECO_MODE=func ECO_CHECK_SOURCE=$(FLOW_BUILD)/8_metal.odb ECO_CHECK_SPEF=$(FLOW_BUILD)/8_metal.spef \
-	  $(FLOW_OPENROAD) flow/eco_check.tcl & func=$$!; \
-	  env FLOW_SDC=constraints/aniso.shift.sdc $(FLOW_STAGE) metal_check_shift env ECO_MODE=shift \
-	    ECO_CHECK_SOURCE=$(FLOW_BUILD)/8_metal.odb ECO_CHECK_SPEF=$(FLOW_BUILD)/8_metal.spef \
-	    $(FLOW_OPENROAD) flow/eco_check.tcl; shift=$$?; \
+	$(FLOW_STAGE) metal_check_func env ECO_CHECK_SOURCE=$(FLOW_BUILD)/8_metal.odb ECO_CHECK_SPEF=$(FLOW_BUILD)/8_metal.spef \
+	  $(call FLOW_OPENROAD_MODE,func) flow/eco_check.tcl & func=$$!; \
+	  $(FLOW_STAGE) metal_check_shift env ECO_CHECK_SOURCE=$(FLOW_BUILD)/8_metal.odb ECO_CHECK_SPEF=$(FLOW_BUILD)/8_metal.spef \
+	    $(call FLOW_OPENROAD_MODE,shift) flow/eco_check.tcl; shift=$$?; \
 	  wait $$func; test $$? -eq 0 -a $$shift -eq 0
 $(FLOW_BUILD)/8_metal_final.odb: $(FLOW_BUILD)/8_metal_final.gds
 

@@ -5,8 +5,19 @@ source flow/corners.tcl
 
 # Time the ECO block on its extraction at every sign-off corner in one mode.
 # The platform gives one set of RC rules, so one extraction serves all three.
+# The session's mode and its constraints come from one setting
+# (FLOW_OPENROAD_MODE in flow/flow.mk). A session that has read another
+# mode's file stops here, before it prints a figure.
 set ::clock_tree_built 1
-set mode $::env(ECO_MODE)
+if {![info exists ::env(FLOW_MODE)]} {
+  error "eco_check: FLOW_MODE is not set"
+}
+set mode $::env(FLOW_MODE)
+if {![regexp "\\.${mode}\\.sdc\$" $flow_sdc]} {
+  puts "eco_check: $mode FAIL, the session read $flow_sdc, not the $mode mode's constraints"
+  exit 1
+}
+puts "eco_check: $mode mode, constraints $flow_sdc"
 set corners {ss tt ff}
 set source_odb [expr {[info exists ::env(ECO_CHECK_SOURCE)] ? $::env(ECO_CHECK_SOURCE) : "$flow_build/7_eco.odb"}]
 set spef [expr {[info exists ::env(ECO_CHECK_SPEF)] ? $::env(ECO_CHECK_SPEF) : "$flow_build/7_eco.spef"}]

@@ -55,8 +55,16 @@ define flow_key
 endef
 
 FLOW_STAGE = env FLOW_BUILD=$(FLOW_BUILD) flow/run_stage.sh
-FLOW_OPENROAD = env FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(GRADE_SDC) FLOW_THREADS=$(FLOW_THREADS) PROBE_LANES=$(PROBE_LANES) \
-  openroad -no_splash -threads $(FLOW_THREADS) -exit
+
+# Each OpenROAD session times one mode. The mode names its constraints, and
+# both go on the command line once, in the same place, so that no later
+# setting can give a session another mode's file. Stages read the
+# functional mode; the timing checks name theirs with FLOW_OPENROAD_MODE.
+MODE_SDC_func = $(GRADE_SDC)
+MODE_SDC_shift := constraints/aniso.shift.sdc
+FLOW_OPENROAD_MODE = env FLOW_BUILD=$(FLOW_BUILD) FLOW_MODE=$(1) FLOW_SDC=$(MODE_SDC_$(1)) FLOW_THREADS=$(FLOW_THREADS) \
+  PROBE_LANES=$(PROBE_LANES) openroad -no_splash -threads $(FLOW_THREADS) -exit
+FLOW_OPENROAD = $(call FLOW_OPENROAD_MODE,func)
 
 .PHONY: FORCE
 FORCE:

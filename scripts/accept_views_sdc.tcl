@@ -93,32 +93,6 @@ if {$section eq "unclocked" && [llength $listed]} {
 }
 set report [join $kept \n]
 puts "sdc: $spare_clocks spare flop clock pins tied low, left out of the unclocked list"
-# In shift mode scan_en holds every clock gate's SE pin at 1, and OpenSTA
-# then passes no clock edge through the gate, so the registers behind the
-# gates and the ports that they drive read as unconstrained here, although
-# the file gives those ports their delays (checked above). Sign-off times
-# them. Those lines are counted and shown, and anything else fails.
-if {$mode eq "shift"} {
-  set kept {}
-  set untimed 0
-  set section ""
-  foreach line [split [string trim $report] \n] {
-    if {[regexp {^Warning: There are \d+ (unconstrained endpoints|unclocked register/latch pins)\.$} $line]} {
-      set section gated
-      continue
-    }
-    if {[regexp {^Warning:} $line]} {
-      set section ""
-    }
-    if {$section eq "gated" && [regexp {^\s+\S+$} $line]} {
-      incr untimed
-      continue
-    }
-    lappend kept $line
-  }
-  puts "sdc: $untimed endpoints and register pins untimed by OpenSTA behind clock gates held open by scan_en"
-  set report [join $kept \n]
-}
 if {[string trim $report] ne ""} {
   foreach line [split [string trim $report] \n] {
     puts "sdc: $line"
