@@ -78,10 +78,12 @@ scan-sim-final: $(GRADE_FINAL).odb
 	  scripts/scan_shift_sim.sh "" $(FLOW_BUILD)/reports/scan_chains_tree.txt
 
 # whole sign-off: the command on the released layout, the project's own
-# scan shift and four-state simulations, the floorplan check, the hand-off
-# views with their acceptance, the spare report, the SLVT share, the
-# pictures and the test of an all-layer ECO round on a copy of the routed
-# base; the 950 MHz grade also holds its clock nets to their slew limit.
+# scan shift and four-state simulations, the scan enable's timing, the
+# floorplan check, the hand-off views with their acceptance, the spare
+# report, the SLVT share, the pictures and the test of an all-layer ECO
+# round on a copy of the routed base; the 950 MHz grade, which releases its
+# base, also needs the base's check in both modes and holds its clock nets
+# to their slew limit.
 # The command compares the committed LEF and Liberty views with the ones
 # just built ([[rebuilt]] in the grade's configuration), so it starts once
 # the views are written; with make -j 2 it then runs beside their
@@ -90,7 +92,7 @@ scan-sim-final: $(GRADE_FINAL).odb
 ifeq ($(GRADE),850)
 GRADE_SIGNOFF := doc/images/aniso_routed.png doc/images/aniso_spares.png
 else
-GRADE_SIGNOFF := clock-slew doc/images/aniso_950_routed.png doc/images/aniso_950_spares.png
+GRADE_SIGNOFF := $(FLOW_BUILD)/reports/eco_check.txt clock-slew doc/images/aniso_950_routed.png doc/images/aniso_950_spares.png
 endif
 signoff: signoff-full scan-sim-final scan-enable-final xcheck flow-check views accept-views spare-report slvt-final eco-round-test \
   $(GRADE_SIGNOFF)

@@ -59,17 +59,29 @@ $(BACKEND_VIEWS)/aniso.%.sdc: $(FLOW_BUILD)/keys/views.key
 	$(FLOW_STAGE) views_$* env VIEW=$* $(BACKEND_VIEWS_OPENROAD) flow/views.tcl
 
 # ECO rounds on the routed block, each timed on its own extraction, then
-# fill and GDS, then timing in both modes at SS, TT and FF. The stage fails
-# when a setup or hold miss remains, and leaves its databases for diagnosis.
+# fill and GDS. The stage's check times the result in both modes at SS, TT
+# and FF on its extraction, and fails when a setup or hold miss remains;
+# the databases stay for diagnosis. The 950 MHz grade releases this block,
+# so its sign-off waits for the check. The 850 MHz grade releases the metal
+# revision, whose own check in both modes gates it, so its metal stage
+# starts from the base whatever the base's check finds.
 $(FLOW_BUILD)/keys/eco.key: $(FLOW_BUILD)/6_final.odb FORCE
-	$(call flow_key,$< $(FLOW_COMMON) flow/eco.sh flow/eco_status.sh flow/eco.tcl flow/access.tcl flow/eco_check.tcl flow/corners.tcl flow/finish.tcl $(MODE_SDC_shift),threads=$(BACKEND_ROUTE_THREADS))
+	$(call flow_key,$< $(FLOW_COMMON) flow/eco.sh flow/eco_status.sh flow/eco.tcl flow/access.tcl flow/corners.tcl flow/finish.tcl,threads=$(BACKEND_ROUTE_THREADS))
 $(FLOW_BUILD)/7_eco_final.gds: $(FLOW_BUILD)/keys/eco.key
 	env FLOW_BUILD=$(FLOW_BUILD) FLOW_SDC=$(GRADE_SDC) FLOW_THREADS=$(BACKEND_ROUTE_THREADS) PROBE_LANES=$(PROBE_LANES) flow/eco.sh
 	$(FLOW_STAGE) eco_final env FINISH_SOURCE=$(FLOW_BUILD)/7_eco.odb FINISH_STEM=$(FLOW_BUILD)/7_eco_final \
 	  $(FLOW_OPENROAD) flow/finish.tcl
+
+$(FLOW_BUILD)/keys/eco_check.key: $(FLOW_BUILD)/7_eco_final.odb FORCE
+	$(call flow_key,$(FLOW_BUILD)/7_eco.odb $(FLOW_BUILD)/7_eco.spef $(FLOW_COMMON) $(MODE_SDC_shift) flow/corners.tcl flow/eco_check.tcl)
+$(FLOW_BUILD)/reports/eco_check.txt: $(FLOW_BUILD)/keys/eco_check.key
+	@mkdir -p $(@D)
+	rm -f $@
 	$(FLOW_STAGE) eco_check_func $(call FLOW_OPENROAD_MODE,func) flow/eco_check.tcl & func=$$!; \
 	  $(FLOW_STAGE) eco_check_shift $(call FLOW_OPENROAD_MODE,shift) flow/eco_check.tcl; shift=$$?; \
-	  wait $$func; test $$? -eq 0 -a $$shift -eq 0
+	  wait $$func; func=$$?; \
+	  grep -h '^eco_check' $(FLOW_BUILD)/logs/eco_check_func.log $(FLOW_BUILD)/logs/eco_check_shift.log > $@.new; \
+	  test $$func -eq 0 -a $$shift -eq 0 && mv $@.new $@
 
 # Metal-only revision of the base's final database: the change list
 # connects spare cells and reroutes only what changed. Then the
@@ -121,7 +133,7 @@ route: $(FLOW_BUILD)/5_route.odb
 final: $(FLOW_BUILD)/6_final.gds
 views: $(BACKEND_VIEWS)/aniso.lef $(BACKEND_VIEWS)/aniso.func.sdc $(BACKEND_VIEWS)/aniso.shift.sdc \
   $(BACKEND_VIEWS)/aniso_ss.lib $(BACKEND_VIEWS)/aniso_ff.lib
-eco: $(FLOW_BUILD)/7_eco_final.gds
+eco: $(FLOW_BUILD)/7_eco_final.gds $(FLOW_BUILD)/reports/eco_check.txt
 metal: $(FLOW_BUILD)/8_metal_final.gds
 $(FLOW_BUILD)/7_eco_final.odb: $(FLOW_BUILD)/7_eco_final.gds
 # Full sign-off on the database after the ECO round, which

@@ -85,12 +85,22 @@ proc port_endpoint {port} {
   error "eco_metal: $port reaches no register"
 }
 
-# Put a chain of spare buffers, or inverter pairs, in front of a load pin.
-# Each spare input leaves its tie net and joins the net ahead of it.
-proc connect_spares {load kinds} {
+# Put a chain of spare buffers, or inverter pairs, in front of load pins of
+# one net. Each spare input leaves its tie net and joins the net ahead of
+# it, and the last spare drives the loads. The spares are the free ones
+# nearest the loads' mean position.
+proc connect_spares {loads kinds} {
   global touched used
-  set net [$load getNet]
-  lassign [pin_xy $load] x y
+  set net [[lindex $loads 0] getNet]
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [pin_xy $load] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  set x [expr {$x / [llength $loads]}]
+  set y [expr {$y / [llength $loads]}]
   dict set touched [$net getName] 1
   foreach kind $kinds {
     set spare [nearest_spare $kind $x $y]
@@ -111,8 +121,10 @@ proc connect_spares {load kinds} {
     dict set touched [$net getName] 1
     lappend used [$spare getName]
   }
-  $load disconnect
-  $load connect $net
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
 }
 
 # Start the incremental global route before any edit, so that it routes
@@ -124,7 +136,7 @@ global_route -start_incremental
 
 # Read the change list: one change a line, kind first.
 #   delay PORT KIND...   spares in front of the register pin that PORT reaches
-#   port PORT KIND...    spares between the input PORT and its port buffer
+#   port PORT KIND...    spares between the input PORT and every pin it drives
 #   buffer PIN KIND...   spares in front of the instance pin PIN
 set touched {}
 set used {}
@@ -146,7 +158,7 @@ foreach line [split [read $file] \n] {
   }
   switch -- $verb {
     delay {
-      set load [port_endpoint $where]
+      set loads [list [port_endpoint $where]]
     }
     port {
       set bterm [$block findBTerm $where]
@@ -159,24 +171,27 @@ foreach line [split [read $file] \n] {
           lappend loads $iterm
         }
       }
-      if {[llength $loads] != 1} {
-        error "eco_metal: $where drives [llength $loads] pins, expected its port buffer alone"
+      if {![llength $loads]} {
+        error "eco_metal: $where drives no pin"
       }
-      set load [lindex $loads 0]
     }
     buffer {
       if {![regexp {^(.*)/([^/]+)$} $where -> name pin] || [set inst [$block findInst $name]] eq "NULL"} {
         error "eco_metal: no instance pin $where"
       }
-      set load [$inst findITerm $pin]
+      set loads [list [$inst findITerm $pin]]
     }
     default {
       error "eco_metal: unknown change '$verb' in '$line'"
     }
   }
-  set before [[$load getNet] getName]
-  connect_spares $load $kinds
-  puts "eco_metal: $where ([[$load getInst] getName]/[[$load getMTerm] getName]) behind [join [lrange $used end-[expr {[llength $kinds] - 1}] end] {, }], from $before"
+  set before [[[lindex $loads 0] getNet] getName]
+  connect_spares $loads $kinds
+  set pins [lmap load $loads {string cat [[$load getInst] getName] / [[$load getMTerm] getName]}]
+  if {[llength $pins] > 3} {
+    set pins [list {*}[lrange $pins 0 2] "and [expr {[llength $pins] - 3}] more"]
+  }
+  puts "eco_metal: $where ([join $pins {, }]) behind [join [lrange $used end-[expr {[llength $kinds] - 1}] end] {, }], from $before"
   incr count
 }
 close $file

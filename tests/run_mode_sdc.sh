@@ -9,5 +9,5 @@ for grade in 850 950; do
   if [ "$grade" = 850 ]; then flow=build/flow; else flow=build/aniso_950/flow; fi
   echo "mode_sdc: grade $grade"
   tests/mode_sdc.py --expect func,shift -- make --no-print-directory -n -B GRADE=$grade \
-    $flow/7_eco_final.gds $flow/8_metal_final.gds
+    $flow/reports/eco_check.txt $flow/8_metal_final.gds
 done

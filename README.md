@@ -221,15 +221,19 @@ The test command, which CI runs, is:
 
 It runs the tests of the ECO status checks and of the ECO round test's own
 checks (`tests/run_eco_status.sh` and `tests/run_eco_round.sh self-test`,
-which feed them good and spoiled inputs), `signoff run signoff/aniso.toml
+which feed them good and spoiled inputs), the check that every timing
+session of the ECO and metal stages reads its own mode's constraints
+(`make mode-sdc`, with its self-test), `signoff run signoff/aniso.toml
 --only lock,design,bench,coverage,mutants`, the flow from synthesis through
 placement, `signoff run --early` on the placed database, the floorplan and
 scan-target check (`scripts/flow_check.tcl`), the spare report on the placed
 database (`scripts/spare_report.tcl`) and the test of the flow's filter for
-the spare flops' tied clock pins (`tests/spare_clocks.tcl`), and then the
-950 MHz grade's part (`make test-950`): `signoff run
-signoff/aniso_950.toml --only lock,design,bench`, its flow through
-placement, its early sign-off run and its floorplan check. It took 16
+the spare flops' tied clock pins (`tests/spare_clocks.tcl`), the scan
+enable's timing in the shift mode on the placed database (`make
+scan-enable`, with its self-test), and then the 950 MHz grade's part (`make
+test-950`): `signoff run signoff/aniso_950.toml --only lock,design,bench`,
+its flow through placement, its early sign-off run, its floorplan check and
+its scan enable check. It took 16
 minutes in a clean clone of 23551e7 (run ci-20), and 39 minutes on a
 loaded machine (run ci-18, 8c4e3dd).
 
@@ -251,13 +255,15 @@ section says what the grades share. Other targets:
 | `make metal` | The metal-only revision of the base's final database by the change list `eco/metal_1.txt`, its extraction, GDS without new fill and timing in both modes at SS, TT and FF (`flow/eco_metal.tcl`) |
 | `make spare-report` | The spare report on the base and on the metal revision, and its self-test on the base with one cluster taken out |
 | `make eco-round-test` | One all-layer ECO round, its setup target raised by 30 ps, on a copy of the routed base in `build/eco_round`, and the checks of its result (`tests/run_eco_round.sh`) |
-| `make eco` | The ECO rounds on the routed block, each on its own extraction, with fill and GDS, then timing in both modes at SS, TT and FF; fails on a setup or hold miss. No round runs when the extracted routed block meets timing, has no pin over its slew or capacitance limit and no port register more than 50 ps from the mean arrival |
+| `make eco` | The ECO rounds on the routed block, each on its own extraction, with fill and GDS, then the base's check: timing in both modes at SS, TT and FF, each mode in a session that reads that mode's constraints (`build/flow/reports/eco_check.txt`); fails on a setup or hold miss. No round runs when the extracted routed block meets timing, has no pin over its slew or capacitance limit and no port register more than 50 ps from the mean arrival. The 950 MHz grade's sign-off needs the check; the 850 MHz grade's metal stage starts from the base without it |
+| `make mode-sdc` | Checks in make's expansion of both grades' ECO and metal stages that every timing session reads its own mode's constraints (`tests/mode_sdc.py`), after its self-test on the expansion that read the functional file twice |
+| `make scan-enable`, `make scan-enable-final` | The scan enable's paths in the shift mode: every SE pin of a scan flop and of a clock gate must have a timed setup and hold path from `scan_en`, on the placed database at SS or on the released layout at SS and FF with its extraction; prints the worst slack of each and writes each pin's (`scripts/scan_enable.tcl`). Its self-test holds `scan_en` at 1 and must fail |
 | `make eco-status` | Feeds the ECO's status checks good and spoiled status files |
 | `make views` | LEF, netlist, SPEF, Liberty at SS and at FF and an SDC for each mode, each corner and mode in a session of its own, in `build/flow/views/` |
 | `make accept-views` | Uses the views as the top owner does, in fresh sessions without the database, and shows each check failing once on a spoiled view (`scripts/accept_views.sh`) |
 | `make scan-sim-final` | The shift simulation on the database after the ECO round |
 | `make xcheck` | Four-state simulation (Icarus) showing no unknown control output after both resets |
-| `make signoff` | Everything from a clean checkout to the base's final database and its metal revision, the spare report, the shift and four-state simulations, the floorplan check, the views and their acceptance, the ECO round test, the pictures and the full sign-off run |
+| `make signoff` | Everything from a clean checkout to the base's final database and its metal revision, the spare report, the shift and four-state simulations, the scan enable's timing, the floorplan check, the views and their acceptance, the ECO round test, the pictures and the full sign-off run |
 | `make signoff-release` | `signoff run signoff/aniso.toml --release` (or the 950 MHz grade's configuration) on a finished build: the release bars, with nothing open |
 | `make clock-slew` | Every clock net of the released layout against 85 ps at SS on its extraction, and the port registers' clock arrivals by edge (`scripts/clock_slew.tcl`; part of the 950 MHz grade's `make signoff`) |
 | `make slvt-final` | The SLVT share of the released layout |
@@ -299,7 +305,7 @@ signoff/aniso_950.toml`) counts as signed off.
 | `rtl/` | SystemVerilog RTL, one module per file, with wrappers for the macros, clock gates and synchronizers |
 | `model/` | The bit-exact reference model |
 | `tb/` | The self-checking testbench, its run scripts, the macro and clock-gate simulation models and the pending list (`tb/pending`), all locked by the specification; the project's copy of the pending list holds its open items: sign-off items, and its own targets under the key `project:` |
-| `tests/` | The ring chain test, the scan and four-state benches, the ECO status test, the ECO round test, the spare report's self-test and the test of the flow's filter for tied spare clocks |
+| `tests/` | The ring chain test, the scan and four-state benches, the ECO status test, the ECO round test, the spare report's self-test, the test of the flow's filter for tied spare clocks and the check of the timing sessions' constraints |
 | `constraints/` | SDC for the `func` mode of each grade and for the `shift` mode |
 | `flow/` | Synthesis settings and the OpenROAD stages, the spare cells (`spares.tcl`) and the metal-only ECO stage (`eco_metal.tcl`) among them |
 | `eco/` | Change lists of the metal revisions |
@@ -380,10 +386,7 @@ signoff/aniso_950.toml`) counts as signed off.
 - Each ECO round spends 10 to 17 minutes in the router's pin access of the
   whole block and 10 to 24 minutes in each of its first passes, however few
   nets changed (route-5, route-7).
-- In shift mode OpenSTA passes no clock through a clock gate whose SE pin
-  is held at 1, so the ECO stage's own check and the views' acceptance do
-  not time the registers behind the gates in that mode (11,936 endpoints);
-  sign-off times them. The Liberty views model the functional mode.
+- The Liberty views model the functional mode only.
 - Release 1.0 has 100,240 placed cells besides fill and taps, above the
   100,000 planned cells of the limits (the size check applies 1.5 times
   that plan to the synthesized netlist); 8,575 of them are HB delay cells.
