@@ -87,7 +87,7 @@ $(FLOW_BUILD)/reports/eco_check.txt: $(FLOW_BUILD)/keys/eco_check.key
 # connects spare cells and reroutes only what changed. Then the
 # revision's extraction, its GDS with the base's fill, and its timing in
 # both modes at SS, TT and FF.
-METAL_CHANGES := eco/metal_1.txt
+METAL_CHANGES := eco/metal_2.txt
 $(FLOW_BUILD)/keys/metal.key: $(FLOW_BUILD)/7_eco_final.odb FORCE
 	$(call flow_key,$< $(METAL_CHANGES) $(FLOW_COMMON) flow/corners.tcl flow/access.tcl flow/eco_metal.tcl flow/eco.tcl flow/eco_check.tcl flow/finish.tcl $(MODE_SDC_shift),threads=$(BACKEND_ROUTE_THREADS))
 $(FLOW_BUILD)/8_metal_final.gds: $(FLOW_BUILD)/keys/metal.key

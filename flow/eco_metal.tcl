@@ -6,7 +6,7 @@ source flow/access.tcl
 
 set ::clock_tree_built 1
 set source_odb [expr {[info exists ::env(METAL_SOURCE)] ? $::env(METAL_SOURCE) : "$flow_build/7_eco_final.odb"}]
-set changes [expr {[info exists ::env(METAL_CHANGES)] ? $::env(METAL_CHANGES) : "eco/metal_1.txt"}]
+set changes [expr {[info exists ::env(METAL_CHANGES)] ? $::env(METAL_CHANGES) : "eco/metal_2.txt"}]
 set target [expr {[info exists ::env(METAL_TARGET)] ? $::env(METAL_TARGET) : "$flow_build/8_metal.odb"}]
 load_corners $source_odb
 set block [ord::get_db_block]
