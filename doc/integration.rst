@@ -36,16 +36,16 @@ sessions that never open the database, and prints PASS or FAIL for each
 check.
 
 The LEF and the two Liberty files are also committed, in ``views/``. The
-Liberty files there now come from run metal-3, the 850 MHz grade's metal
-revision made again on release 1.2's base with the router's clock-rule
-set-up (``runs/ndr-2.rst``); release 1.2's own are those of commit
-1824430, and this guide's figures are still release 1.2's. The LEF is release 1.0's and 1.1's, byte for byte;
-the Liberty files are new, since the layout inside changed. Each says in its header that ``make views``
+Liberty files there now come from run shift-1, metal revision 2 of the
+850 MHz grade's base (``runs/shift-1.rst``); release 1.2's own are those
+of commit 1824430, and this guide's figures are release 1.2's unless they
+name run shift-1. The LEF is release 1.0's and 1.1's, byte for byte; the
+Liberty files are new, since the wires inside changed. Each says in its header that ``make views``
 generated it. Sign-off's ``rebuilt`` check compares them with the files
 that each build writes, and fails when the LEF differs or a Liberty figure
 differs by more than 1% or 0.5 ps; ``runs/release-1.2.rst`` gives the
 builds that were compared. The GDS, DEF, netlist, SPEF and SDC files are
-not committed: build them with ``make eco`` and ``make views``.
+not committed: build them with ``make views``, which builds the layout first.
 
 .. list-table::
    :header-rows: 1
@@ -84,8 +84,7 @@ not committed: build them with ``make eco`` and ``make views``.
      - ``make views``
      - SS and FF
      - Read alone with the netlist; every port has a delay, and
-       ``check_setup`` reports only the 11,936 endpoints behind clock gates
-       that OpenSTA leaves untimed in this mode: PASS (see Scan)
+       ``check_setup`` clean: PASS (see Scan)
    * - ``aniso_ss.lib``
      - ``make views``
      - SS
@@ -347,15 +346,22 @@ the chains are ordered on the clock tree's leaves, so the flops' order
 within a chain differs from release 1.0's, while the chains, their ports,
 clocks and lengths stay.
 
-The shift-mode SDC holds ``scan_en`` at 1 with ``set_case_analysis``.
-OpenSTA then takes every clock gate's clock arc as constant and times no
-register behind a gate, which leaves 11,936 endpoints unconstrained
-(acceptance). The same happens with the
-source constraints on the database, so shift-mode timing of the gated
-registers is not covered by these views; sign-off times them and passed
-them. The acceptance checks that every port of the shift SDC has
-a delay and counts the untimed endpoints. The Liberty files model the
+The shift-mode SDC times ``scan_en`` as an input, with 4000 ps outside the
+block (40% of the 10 ns period) from the mean register arrival, against
+``clk`` and against ``ring_clk``. Its paths to the SE pin of each scan flop
+and each clock gate therefore have setup and hold checks at both clocks:
+after the last shift edge, drop ``scan_en`` so that it arrives within that
+budget, and hold it through the hold window of that edge, as for any other
+shift-mode input. No constant is set in the mode, so the timer passes the
+clocks through the clock gates and times every register; the acceptance
+finds no untimed endpoint in either mode. The Liberty files model the
 functional mode only.
+
+In metal revision 2 (run shift-1) the worst of the enable's paths read
++3336.00 ps of setup at SS and +60.88 ps of hold at SS, +27.44 ps at FF,
+on a ring-node flop beside the pin; the clock gates' SE pins have at least
++150.68 ps of hold at FF. The revision puts a chain of three spare buffers
+between the ``scan_en`` pin and its loads, so the pin drives one buffer.
 
 L1 pass-through
 ---------------
@@ -413,7 +419,12 @@ buffer in front of the first flop of each scan input, and one between
 Against its base, sign-off's ``frozen`` check found no cell added,
 removed, resized or moved, the ports, logic, base layers, placement, clock
 tree, pins, pin order and outline unchanged, and 363 nets rerouted (run
-release-1.2). A revision is delivered as follows:
+release-1.2). Metal revision 2 (``eco/metal_2.txt``, run shift-1) is the
+same base with revision 1's changes and a chain of three spares between
+``scan_en`` and its loads, for the enable's hold in the shift mode: 21
+spares used, 53 nets changed. Its LEF is release 1.2's byte for byte; its
+netlist, SPEF, Liberty views and SDC views are new. A revision is
+delivered as follows:
 
 .. list-table::
    :header-rows: 1

@@ -529,6 +529,24 @@ the final database.
 ``scripts/scan_shift_sim.sh`` shifts a pseudo-random pattern through every
 chain of a netlist and fails on any wrong bit.
 
+In the shift mode ``scan_en`` is timed like any input. The tester drops it
+after the last shift edge, and the capture edge follows one shift period
+later, so its paths to the SE pin of every scan flop and of every clock
+gate need setup and hold. ``constraints/aniso.shift.sdc`` gives it the
+mode's budget, 4000 ps outside the block from the mean register arrival,
+against ``clk`` and, added, against ``ring_clk``, so that chain 16's flops
+have a hold check against their own clock; no constant is set in the mode,
+and the clock gates pass their clocks to the timer. The functional mode
+holds ``scan_en`` at 0. The stages read the functional constraints only,
+so the enable's tree is built for slew and fanout at placement and its hold
+is not repaired, and the flow puts no buffer on a port under case
+analysis. The port itself drives the tree's root buffer and eight flops of
+the ring node beside the pin, whose SE pins miss hold in the shift mode on
+the 850 MHz grade's base. Its metal revision puts a chain of three spares
+between the port and all its loads (Metal-only ECO). ``make scan-enable``
+(``scripts/scan_enable.tcl``) fails when an SE pin has no timed setup or
+hold path from ``scan_en``, and prints the worst slack of each.
+
 Throughput
 ----------
 
@@ -756,12 +774,16 @@ Metal-only ECO
 
 A metal revision starts from the base's final database
 (``7_eco_final.odb``, after the ECO round and fill) and a committed change
-list (``eco/metal_1.txt``). ``make metal`` runs ``flow/eco_metal.tcl``.
+list (``eco/metal_2.txt``; revision 1's list, ``eco/metal_1.txt``, is the
+first part of it). ``make metal`` runs ``flow/eco_metal.tcl``.
 Each change names the spare buffers to put in front of a load: an
-instance pin, the first register pin that an input port reaches, or an
-input port's own buffer, so that the spare sits between the port and it. The stage takes
-the nearest free spare of each kind, moves its input from its tie net onto
-the net ahead of it, and drives the load from its output on a new net. No
+instance pin, the first register pin that an input port reaches, or every
+pin that an input port drives, so that the spares sit between the port and
+them. The stage takes the free spare of each kind nearest the loads, moves
+its input from its tie net onto the net ahead of it, and drives the loads
+from its output on a new net. Revision 2 adds a chain of three spares
+between ``scan_en`` and its loads to revision 1's 18 buffers on the scan
+inputs and ``prb_credit``. No
 cell is added, removed, moved or resized, and the fill is never taken out.
 ODB refuses to edit a ``dont_touch`` cell or net, so the used spare and its
 tie net are released for the edit and held again after it.
@@ -860,6 +882,10 @@ unless the router finishes at its first attempt.
 
 The rounds end when the extracted block meets setup at SS and hold at SS
 and FF with no slew or capacitance violation, or after three. The stage
-then fills the block, writes the GDS and times the result in both modes at
-SS, TT and FF, and fails on any setup or hold miss or any slew or
-capacitance violation.
+then fills the block and writes the GDS. Its check (``make eco``) times
+the result in both modes at SS, TT and FF, each mode in a session that
+reads that mode's constraints, and fails on any setup or hold miss or any
+slew or capacitance violation. The 950 MHz grade, which releases this
+block, signs off only after the check; the 850 MHz grade's metal stage
+starts from its base without it, and the metal stage's own check in both
+modes gates the revision that the grade releases.

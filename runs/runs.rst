@@ -442,6 +442,23 @@ or ``-950-slvt``).
      - 0 router violations; DRC and LVS pass
      - as release-1.2
      - ``ndr-2.rst``
+   * - shift-1
+     - 8349513 to 6_final, then 60fd3af and 4421eb7; a clean clone with an
+       empty build
+     - 850 MHz grade from an empty folder: release 1.2's base again (GDS
+       digest afce798da5786aa9), its check FAIL in the shift mode on the
+       scan enable's hold (-15.34 ps SS, -12.39 ps FF), metal revision 2
+       (``eco/metal_2.txt``, 21 spares, router 298 to 0 in six passes),
+       its check PASS in both modes, views, acceptance, shift simulation,
+       ECO round test and sign-off
+     - +7.81 (metal check); scan enable +3336.00
+     - 0.0
+     - +9.66 FF, +31.68 SS (metal check, both modes); scan enable +27.44
+       FF, +60.88 SS
+     - 0
+     - 0 router violations
+     - as release-1.2
+     - ``shift-1.rst``
    * - route-950
      - 8c4e3dd and 0f37c9c
      - 950 MHz grade from pull-950's placement: tree with clock

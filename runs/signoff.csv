@@ -8,13 +8,13 @@ aniso,bench_skew_probes_per_cycle,4
 aniso,cell_area_um2,12731.3
 aniso,core_area_um2,26951.8
 aniso,die_area_um2,28419.6
-aniso,excepted_endpoints,108
-aniso,exceptions,14
+aniso,excepted_endpoints,21192
+aniso,exceptions,13
 aniso,hold_slack_ns,0.009664
 aniso,max_delays_ns,11.176
 aniso,period_ns,1.176
-aniso,power_mw,93.4892
+aniso,power_mw,93.4891
 aniso,setup_slack_ns,0.007809
 aniso,synth_cells,85568
-aniso,timed_endpoints,45210
-aniso,wire_length_um,642822
+aniso,timed_endpoints,55752
+aniso,wire_length_um,642875

@@ -12,9 +12,9 @@ flat on ASAP7 at 850 MHz (SS, 0.63 V, 100 C, hold at FF), with nine
 
 ![Routed layout](doc/images/aniso_routed.png)
 
-The picture shows the 850 MHz grade's routed, filled metal revision of
-run metal-3 (release 1.2's base with its metal revision made again; the
-base and the placement are release 1.2's), drawn by `flow/image.tcl` and
+The picture shows the 850 MHz grade's routed, filled metal revision 2 of
+run shift-1 (release 1.2's base, built again from an empty folder, with
+the metal revision that times and mends the scan enable), drawn by `flow/image.tcl` and
 reduced by `make doc/images/aniso_routed.png`: the eight bank macros in the macro row at the south with their lane channels, the
 tag macro in the north band, the request and result pins on the north edge,
 the probe and return pins on the south edge, and the pass-through and ring
@@ -47,22 +47,13 @@ plan's Speed grades section). Release 1.3 is to carry both; it has not
 been made yet, and neither grade has been built from an empty folder at
 this commit.
 
-The 850 MHz grade keeps release 1.2's base: its stages through `6_final`
-kept their keys, and its ECO stage, whose router set-up changed, wrote
-`7_eco_final.odb` and `.def` byte for byte as release 1.2 did, with the
-same GDS digest once the dates are set aside (run metal-3,
-`runs/ndr-2.rst`). Its metal revision was made again with the router's
-clock-rule fix: 116 nets changed instead of 353, none of them on the clock
-rule, and sign-off's `frozen` check counts 197 rerouted against release
-1.2's 363. In that build, sign-off passed every check but `rebuilt`
-(29 passed; setup +7.81 ps, hold +9.66 ps at FF, 93.49 mW), since the
-metal revision's Liberty views were new; with them committed, `make
-signoff-full` on the same build ended `SIGNOFF PASS aniso: 31 passed; not
-applicable: antenna, levels, faults` (`lock`, `rebuilt`, `record` 21 of
-21 and `frozen` 8 of 8 among them). That build was not made from an empty
-folder, so it is not a release run. The ECO round test passed on the same base: 211 cells
-changed, 584 nets routed again, the router at 0 after six passes (1853,
-92, 77, 8, 8, 0), 1,890 s.
+The 850 MHz grade's layout is metal revision 2 of release 1.2's base
+(Shift mode and scan enable, below). The base was built again from an
+empty folder in run shift-1 and is release 1.2's: its stages through
+`6_final` kept their keys, its ECO stage ran no round, and the GDS digest
+of `7_eco_final.gds` with its dates set aside is release 1.2's
+(afce798da5786aa9). Its metal stage gives the clock-tree rule the layer's
+own spacing for the router (runs `ndr-2` and `drc-1`).
 
 The 950 MHz grade is not closed and not signed off. Its first whole run
 (run route-950, `runs/route-950.rst`) routed the block without overflow
@@ -94,6 +85,54 @@ far, against the grade's targets:
 | Abstract LEF | release 1.2's, byte for byte | the abstract of the routed block before the rounds, written by the views' command (`write_abstract_lef -bloat_occupied_layers`), equals `views/aniso.lef` byte for byte below its three comment lines (route-950); not yet written by `make views` |
 | Power at TT, isotropic; IR drop per rail | at most 106.0 mW; at most 2.01% | not yet read |
 
+### Shift mode and scan enable
+
+The shift mode times `scan_en` as an input, at the mode's budget (4000 ps
+outside the block, 40% of the 10 ns period, from the mean register
+arrival) against `clk` and `ring_clk`, so its paths to the SE pin of every
+scan flop and every clock gate have setup and hold checks at SS and FF; the
+functional mode holds it at 0. Before, the two modes held it at 0 and at 1
+by case analysis and no mode timed it. The ECO and metal stages' shift
+sessions now read the shift constraints (they had read the functional
+ones since 8076400): each session takes its mode and file from one
+setting, `FLOW_OPENROAD_MODE` in `flow/flow.mk`. Timed so, release 1.2's
+base misses hold in the shift mode on the eight ring-node flops that the
+`scan_en` port drives itself, beside its pin, so the base's check (`make
+eco`) fails on it, and metal revision 2 (`eco/metal_2.txt`: revision 1's
+18 spares and a chain of three between `scan_en` and its loads) mends it.
+Revision 1's list, `eco/metal_1.txt`, is the first part of revision 2's;
+`make metal` ran it alone at 8349513.
+
+| Check | Limit | Release 1.2's base (run shift-1) | Metal revision 2 (run shift-1) |
+|---|---|---|---|
+| SE pins with a timed setup and hold path from `scan_en`, SS and FF (`make scan-enable-final`) | all 10,542 (10,491 flops, 51 clock gates) | 10,542 (none at 8349513's constraints) | 10,542 (PASS; self-test FAIL with `scan_en` held at 1, as it must) |
+| Scan enable, worst setup at SS and FF | not negative | +3417.46 and +4479.82 ps | +3336.00 and +4434.04 ps |
+| Scan enable, worst hold at SS and FF | not negative | -15.34 and -12.39 ps (`u_ring.u_node.second_data[7]`) | +60.88 and +27.44 ps (`u_ring.u_node.second_data[9]`) |
+| Clock gates' SE pins, worst hold at SS and FF | not negative | +217.88 and +109.03 ps | +293.26 and +150.68 ps |
+| Stage check, shift mode at SS, TT and FF, shift file | no miss | setup +3417.5, +4100.9, +4479.8 ps; hold -15.3, -14.4, -12.4 ps (FAIL) | setup +3336.0, +4042.5, +4434.0 ps; hold +31.68, +16.35, +9.66 ps (PASS) |
+| Stage check, functional mode at SS, TT and FF | no miss | setup +8.36 ps; hold +30.31, +16.35, +7.79 ps (PASS) | setup +7.81 ps; hold +31.68, +16.35, +9.66 ps (PASS) |
+| Timing sessions that read another mode's file (`make mode-sdc`) | none | 2 of 4 at 8349513 (FAIL) | none in either grade (PASS) |
+
+Metal revision 2 is signed off at 4421eb7 (run shift-1,
+`runs/shift-1.rst`): in a clean clone with an empty build, `make -k -j 2
+signoff SIGNOFF_FLAGS=--record` built the base from an empty folder, the
+revision, its views and their acceptance, and the project's own checks
+(shift simulation of all 17 chains, four-state check, spare report,
+scan-enable check, ECO round test: all PASS); its sign-off run failed
+`rebuilt` on run metal-3's Liberty views and was stopped, and with the
+revision's views committed (4421eb7) `make signoff-full
+SIGNOFF_FLAGS=--record` on the same build ended `SIGNOFF PASS aniso: 29
+passed; not applicable: lock, antenna, levels, faults, record` (`lock`:
+the clone stood beside no specification lock, and `signoff run --only
+lock` in the project's checkout passed; `record`: written, and
+`runs/signoff.csv` holds it). `frozen` PASS, 8 of 8, with 217 nets
+rerouted; setup +7.81 ps and hold +9.66 ps at FF in both modes; power
+93.49 mW; IR drop 2.01% on VDD and 1.51% on VSS. The timed endpoints rose
+from 45,210 to 55,752 (the 10,542 SE pins), and the endpoints under
+exceptions from 108 to 21,192: the enable's paths across clocks, each SE
+pin keeping its own clock's checks (`runs/shift-1.rst`). This is not a
+release: release 1.2 stays commit 1824430.
+
 Release 1.2 is commit 1824430, and the block is signed off at it: in run
 release-1.2 (`runs/release-1.2.rst`) its `make signoff` ended SIGNOFF
 PASS (31 passed, among them `lock`, `rebuilt`, `record` and `frozen`, and
@@ -107,8 +146,8 @@ flop of each scan input, and one between `prb_credit` and its port buffer;
 the plan's Metal-only ECO section), in metal only. Sign-off judges the
 metal revision, with `[frozen]` on the base. The picture
 `doc/images/aniso_spares.png`, drawn by `scripts/spare_picture.py` from
-run release-1.2's metal revision, shows the clusters in red, the 18 spares
-in use in yellow and the macros in blue. Its views and record come from
+run shift-1's metal revision 2, shows the clusters in red, the 21 spares
+in use in yellow and the macros in blue. Release 1.2's views and record came from
 part 1 of run release-1.2: `make -k -j 2 signoff SIGNOFF_FLAGS=--record`
 in a clean clone beside the checkout, with an empty build and an empty
 home, which passed every check but `rebuilt`, since the committed Liberty
@@ -233,9 +272,9 @@ enable's timing in the shift mode on the placed database (`make
 scan-enable`, with its self-test), and then the 950 MHz grade's part (`make
 test-950`): `signoff run signoff/aniso_950.toml --only lock,design,bench`,
 its flow through placement, its early sign-off run, its floorplan check and
-its scan enable check. It took 16
-minutes in a clean clone of 23551e7 (run ci-20), and 39 minutes on a
-loaded machine (run ci-18, 8c4e3dd).
+its scan enable check. It took 16 minutes in a clean clone of 23551e7
+(run ci-20), and 30 minutes in a clean clone of 60fd3af with an empty
+home, at low priority beside a detailed route (run ci-21, exit 0).
 
 Every target takes the grade from `GRADE`: 850 (the default, level
 `aniso`, `signoff/aniso.toml`, build folder `build/flow`) or 950 (level
@@ -252,10 +291,10 @@ section says what the grades share. Other targets:
 | `make flow` | The flow through placement with its reports and the cell counts at 2, 3 and 4 lanes |
 | `make chains`, `make scan-sim` | Stitches the scan chains, then shifts a pattern through every chain |
 | `make cts`, `grt`, `route`, `final` | Clock tree, global and detailed routing, fill and GDS (`flow/backend.mk`) |
-| `make metal` | The metal-only revision of the base's final database by the change list `eco/metal_1.txt`, its extraction, GDS without new fill and timing in both modes at SS, TT and FF (`flow/eco_metal.tcl`) |
+| `make metal` | The metal-only revision of the base's final database by the change list `eco/metal_2.txt`, its extraction, GDS without new fill and timing in both modes at SS, TT and FF, each mode in a session that reads that mode's constraints (`flow/eco_metal.tcl`); fails on a setup or hold miss |
 | `make spare-report` | The spare report on the base and on the metal revision, and its self-test on the base with one cluster taken out |
 | `make eco-round-test` | One all-layer ECO round, its setup target raised by 30 ps, on a copy of the routed base in `build/eco_round`, and the checks of its result (`tests/run_eco_round.sh`) |
-| `make eco` | The ECO rounds on the routed block, each on its own extraction, with fill and GDS, then the base's check: timing in both modes at SS, TT and FF, each mode in a session that reads that mode's constraints (`build/flow/reports/eco_check.txt`); fails on a setup or hold miss. No round runs when the extracted routed block meets timing, has no pin over its slew or capacitance limit and no port register more than 50 ps from the mean arrival. The 950 MHz grade's sign-off needs the check; the 850 MHz grade's metal stage starts from the base without it |
+| `make eco` | The ECO rounds on the routed block, each on its own extraction, with fill and GDS, then the base's check: timing in both modes at SS, TT and FF, each mode in a session that reads that mode's constraints (`build/flow/reports/eco_check.txt`); fails on a setup or hold miss. No round runs when the extracted routed block meets timing, has no pin over its slew or capacitance limit and no port register more than 50 ps from the mean arrival. The 950 MHz grade's sign-off needs the check; the 850 MHz grade's metal stage starts from the base without it. On the 850 MHz grade's base the check fails, on the scan enable's hold in the shift mode that metal revision 2 mends (run shift-1) |
 | `make mode-sdc` | Checks in make's expansion of both grades' ECO and metal stages that every timing session reads its own mode's constraints (`tests/mode_sdc.py`), after its self-test on the expansion that read the functional file twice |
 | `make scan-enable`, `make scan-enable-final` | The scan enable's paths in the shift mode: every SE pin of a scan flop and of a clock gate must have a timed setup and hold path from `scan_en`, on the placed database at SS or on the released layout at SS and FF with its extraction; prints the worst slack of each and writes each pin's (`scripts/scan_enable.tcl`). Its self-test holds `scan_en` at 1 and must fail |
 | `make eco-status` | Feeds the ECO's status checks good and spoiled status files |
@@ -317,6 +356,13 @@ signoff/aniso_950.toml`) counts as signed off.
 
 ## Open items
 
+- The 850 MHz grade's base, release 1.2's, misses hold in the shift mode
+  on the eight ring-node flops that the `scan_en` port drives itself
+  (-15.34 ps at SS, -12.39 ps at FF; run shift-1), so `make eco`, whose
+  check times the base, fails on that grade. The base's layers are frozen;
+  metal revision 2 mends the misses, and sign-off judges the revision. The
+  950 MHz grade's stages are the same, and its enable has not been timed
+  on a routed block of that grade.
 - The detailed router's own check (`drt::check_drc`) reads 447 false
   markers on a routed block read back from its database (the figure of
   452 given before came from that check): OpenROAD 26Q2's check misreads a
